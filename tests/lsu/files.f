@@ -1,0 +1,3 @@
+rtl/upb_pkg.sv
+rtl/upb_lsu.sv
+tests/lsu/upb_lsu_tb.sv
