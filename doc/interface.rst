@@ -364,8 +364,9 @@ FP32 throughout. Every add and multiply rounds separately, to nearest even.
 * An exact zero sum is +0, except (-0) + (-0) = -0.
 * recip(x) and sqrt(x) are correctly rounded. recip(+-0) = +-inf, recip(+-inf) = +-0,
   sqrt(-0) = -0, sqrt(+inf) = +inf.
-* scale(s, l) is s times 2^-l, exactly, read with the rules above: a zero, infinity or NaN is
-  returned as it is, and a result below the normal range is a zero of its sign.
+* scale(s, l) is s times 2^-l, exactly, read with the rules above: a zero or an infinity is
+  returned as it is, a NaN gives 0x7FC00000, and a result below the normal range is a zero of
+  its sign.
 
 Node computation
 ~~~~~~~~~~~~~~~~
@@ -668,7 +669,8 @@ Every port is registered inside the tile.
      - two chains
 
 For a leaf, first is the particle index of its block (block x 8) and count the particles in
-its group. After dsp_valid the tile is busy until ret_ack. The dispatcher never sends a node
+its group. The tile registers core_rst_n at its port, so it takes dsp_valid from the second
+cycle after its core_rst_n rises. After dsp_valid the tile is busy until ret_ack. The dispatcher never sends a node
 to a busy tile, and the packer sends ret_ack only to a tile whose ret_valid it has seen high,
 once a cycle, and ignores that tile's ret_valid until it has been seen low.
 
