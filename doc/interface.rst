@@ -347,9 +347,10 @@ Slot release
 
 nd_rel_valid pulses for one cycle with a run of consecutive slots that the tree builder may
 use again. After an internal node's result the packer releases its children's slots (first,
-count). After the root's result it releases the root's slot (count 1). A release is sent after
-the credit or the particle block free of the same result. nd_rel has no back-pressure: at most
-one release leaves in a cycle and each result makes at most one.
+count). After the root's result it releases the root's children and then, in a later cycle,
+the root's own slot (count 1). A release is sent after the credit or the particle block free of
+the same result. nd_rel has no back-pressure: at most one release leaves in a cycle, a leaf's
+result makes none, an internal node's one and the root's two.
 
 Arithmetic
 ----------
