@@ -559,6 +559,10 @@ Where requests meet
    * - packer
      - retires from several tiles
      - round robin; the packer captures one retire, then pulses that tile's ret_ack
+   * - particle buffer row
+     - an ingress particle write and a tile's read of that leaf
+     - a leaf is ready only once the crossbar has taken every particle write of its group, so
+       the write reaches the macro before any read
    * - node store record
      - a tile's record writes and the packer's reads
      - the tile retires only after the write responses of all five words
