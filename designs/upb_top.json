@@ -71,9 +71,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=protocol",
+      "+test=stall",
+      "+test=regs",
+      "+test=errors",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=late_enable",
       "+test=workload"
     ]
   },
@@ -81,7 +91,8 @@
   "model": "tb/upb_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "upb_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -413,11 +413,11 @@ module upb_lsu
   assign stores_pending = (|queue_store) | (|(tag_busy & tag_write));
 
   // ASSERTIONS
-  response_tag_busy: assert property (@(posedge clk) disable iff (!rst_n) rsp_valid |-> tag_busy[rsp_tag]);
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(XBAR_DEPTH));
-  issue_allowed: assert property (@(posedge clk) disable iff (!rst_n) (ld_valid | st_valid) |-> can_issue);
-  single_ok_exact: assert property (@(posedge clk) disable iff (!rst_n) single_ok == (|tag_free));
-  pair_ok_exact: assert property (@(posedge clk) disable iff (!rst_n) pair_ok == (|pair_free));
-  particle_pair_even: assert property (@(posedge clk) disable iff (!rst_n) (ld_valid & ld_space) |-> ~ld_pair[0]);
+  response_tag_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rsp_valid |-> tag_busy[rsp_tag]);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_W'(XBAR_DEPTH));
+  issue_allowed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ld_valid | st_valid) |-> can_issue);
+  single_ok_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) single_ok == (|tag_free));
+  pair_ok_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pair_ok == (|pair_free));
+  particle_pair_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ld_valid & ld_space) |-> ~ld_pair[0]);
 
 endmodule

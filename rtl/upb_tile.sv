@@ -399,9 +399,9 @@ module upb_tile
     written_pair_q <= lw_pair;
   end
 
-  load_written: assert property (@(posedge core_clk) disable iff (!rst_n)
+  load_written: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     response_read_q |-> lw_valid);
-  load_readable: assert property (@(posedge core_clk) disable iff (!rst_n)
+  load_readable: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     written_q |-> !u_seq.pending[written_pair_q]);
 
 endmodule

@@ -1,0 +1,40 @@
+include = "signoff/upb_top.limits.toml"
+design = "designs/upb_top.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/upb_top/synth/upb_top.v"
+def = "build/upb_top/results/asap7/upb_top/base/6_final.def"
+gds = "build/upb_top/results/asap7/upb_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upb_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "upb_tile"
+lef = "build/upb_tile/views/upb_tile.lef"
+gds = "build/upb_tile/results/asap7/upb_tile/base/6_final.gds"
+lib = { slow = "build/upb_tile/views/upb_tile_slow.lib", fast = "build/upb_tile/views/upb_tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "chains 6 and 7 are stitched after global placement; their scan_out is tied low in the RTL"
