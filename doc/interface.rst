@@ -303,7 +303,9 @@ The particles of one leaf are sent together, the last with pt_tlast. Leaf groups
 same order as leaf descriptors. A group ends at pt_tlast or at its eighth beat, whichever is
 first. A group that reaches eight beats without pt_tlast, or whose length differs from its
 leaf's count, sets ``group_mismatch``. The leaf is then computed over the particles that the
-group holds.
+group holds. A leaf descriptor waits at the head of the descriptor queue until its group is
+complete, so the tree builder must not hold back a leaf's group while it waits for credits
+on the descriptor stream.
 
 Result
 ~~~~~~
@@ -335,7 +337,8 @@ Three beats a node, rs_tlast on the third. The record words follow the moment re
      - radius
 
 Header: slot in bits 8:0, level in 16:9, leaf in 17, root in 18, parent in 27:19, count in
-31:28 (for a leaf, the particles in its group).
+31:28 (for a leaf, the particles in its group). The root's parent field repeats its
+descriptor's and has no meaning.
 
 A node's result is sent only after the results of all its children. rs_tvalid, once high,
 stays high with rs_tdata and rs_tlast unchanged until rs_tready is high. Any stall on
