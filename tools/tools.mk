@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_THREADS := 4
+
+# $(call synthesize,LEVEL,OUT_DIR,TILE_LIB)
+synthesize = $(SYNTH_EXE) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3) \
+	> $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+
+# LAYOUT
+PNR_EXE := $(shell command -v laypnr)
+PNR_THREADS := 4
+
+# Settings that the stock flow takes for this router.
+PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr NUM_CORES=$(PNR_THREADS)
+
+# $(call pnr_script,SCRIPT)
+pnr_script = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1)
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS)
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(4)
