@@ -143,9 +143,10 @@ These are the decisions that the models rest on. The RTL must keep each of them.
    clears the completed count.
 #. A leaf's descriptor claims its entry too, so that a descriptor or credit for the other
    slot of the pair is seen as ``slot_reuse``.
-#. An entry stays claimed after dispatch until nd_rel returns its slot. The release clears
-   every entry of the run no later than two cycles after the cycle in which nd_rel_valid is
-   driven. The next descriptor for that entry cannot arrive sooner.
+#. An entry stays claimed after dispatch until nd_rel returns its slot. The models clear
+   every entry of the run in the cycle in which nd_rel_valid is driven. The next descriptor
+   for such an entry arrives three cycles later at the earliest, so a clear that is up to two
+   cycles late would also be safe, but that was not run.
 #. A credit is applied only after the third beat of the child's result has been accepted.
 #. A credit and a descriptor for one entry in one cycle both take effect, and the ready bit
    is computed from the entry's new values, so the node is ready in the next cycle.

@@ -14,6 +14,23 @@ sdc = ["constraints/upb_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/upb_tile.shift.sdc"]
 
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -15,6 +15,12 @@ sdc = ["constraints/upb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/upb_top.shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -25,7 +31,7 @@ name = "fakeram_256x128"
 name = "upb_tile"
 lef = "build/upb_tile/views/upb_tile.lef"
 gds = "build/upb_tile/results/asap7/upb_tile/base/6_final.gds"
-lib = { slow = "build/upb_tile/views/upb_tile_slow.lib", fast = "build/upb_tile/views/upb_tile_fast.lib" }
+lib = { slow = "build/upb_tile/views/upb_tile_slow.lib", typical = "build/upb_tile/views/upb_tile_typical.lib", fast = "build/upb_tile/views/upb_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

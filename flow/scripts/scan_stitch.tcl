@@ -1,0 +1,125 @@
+# Chains are stitched by location after global placement. SCAN_CHAINS lists clock:chain pairs,
+# and the scan flops of each clock are shared among its chains in vertical slices. A chain runs
+# away from the scan pins' edge (SCAN_PIN_EDGE) through the west half of its slice and back
+# through the east half, in bands that turn at each end, so that both its ends lie near the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(5.4 * $dbu)}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The port that a clock pin is fed from, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set iterm [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# The net that starts a chain: the port's own net, or the one behind its input buffer.
+proc chain_start {block port} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The last flop drives the scan output in place of its tie cell, or of the tie behind its output buffer.
+proc chain_end {block port net} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set old $port_net
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {$old eq "NULL"} return
+  set tie [driver_of $old]
+  if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$old getITerms]] == 1 \
+      && ![llength [$old getBTerms]]} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $old
+  }
+}
+
+# Entries {inst x y}, in bands walked down (north to south) or up.
+proc walk {entries band direction} {
+  set keyed [lmap entry $entries {
+    lassign $entry inst x y
+    set row [expr {$direction eq "down" ? -$y / $band : $y / $band}]
+    list $inst [expr {$row % 2 ? -$x : $x}] $row
+  }]
+  lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] { lindex $entry 0 }
+}
+
+lassign [expr {$::env(SCAN_PIN_EDGE) eq "south" ? {up down} : {down up}}] out back
+
+# FLOPS BY CLOCK
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend flops [clock_source [$inst findITerm CLK]] $inst
+}
+set chains [dict create]
+foreach pair $::env(SCAN_CHAINS) {
+  lassign [split $pair :] clock chain
+  dict lappend chains $clock $chain
+}
+foreach clock [dict keys $flops] {
+  if {![dict exists $chains $clock]} {
+    utl::error FLW 905 "[llength [dict get $flops $clock]] scan flops on clock '$clock' have no chain."
+  }
+}
+
+# ORDER AND STITCH
+foreach {clock indexes} $chains {
+  set members [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}]
+  set placed [lmap inst $members {
+    lassign [$inst getLocation] x y
+    list $inst $x $y
+  }]
+  set placed [lsort -integer -index 1 $placed]
+  set slices [llength $indexes]
+  set per_slice [expr {int(ceil([llength $placed] / double($slices)))}]
+  foreach chain $indexes {
+    set slice [lrange $placed 0 [expr {$per_slice - 1}]]
+    set placed [lrange $placed $per_slice end]
+    set half [expr {[llength $slice] / 2}]
+    set ordered [concat [walk [lrange $slice 0 [expr {$half - 1}]] $band $out] [walk [lrange $slice $half end] $band $back]]
+
+    set previous [chain_start $block scan_in\[$chain\]]
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+        $output connect $previous
+      }
+    }
+    chain_end $block scan_out\[$chain\] $previous
+    utl::info FLW 906 "Scan chain $chain on $clock: [llength $ordered] flops."
+  }
+}

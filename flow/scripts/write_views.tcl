@@ -1,0 +1,27 @@
+# One corner a session: with both loaded, the fast view takes the slow clock-to-output and hides
+# hold misses at the top.
+set corner $::env(VIEWS_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF typical TT} $corner]
+
+foreach vt {RVT LVT SLVT} {
+  foreach kind {AO OA SIMPLE} { read_liberty $lib_dir/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_211120.lib.gz }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_db $::env(VIEWS_ODB)
+
+# The views go without the input driver, which the top's own cells stand for.
+set ::abstract_views 1
+read_sdc $::env(VIEWS_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+if {[regexp {^[4-6]_} [file tail $::env(VIEWS_ODB)]]} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name upb_tile_$corner $::env(VIEWS_DIR)/upb_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/upb_tile.lef
+}

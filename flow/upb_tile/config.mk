@@ -1,0 +1,47 @@
+UPB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+UPB_SCRIPTS := $(UPB_ROOT)/flow/scripts
+export UPB_CONSTRAINTS := $(UPB_ROOT)/constraints
+
+export PLATFORM = asap7
+export DESIGN_NAME = upb_tile
+export DESIGN_NICKNAME = upb_tile
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(UPB_ROOT)/rtl/*.sv))
+export SDC_FILE = $(UPB_ROOT)/constraints/upb_tile.flow.sdc
+export SYNTH_NETLIST_FILES = $(UPB_ROOT)/build/upb_tile/synth/upb_tile.v
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export CORE_UTILIZATION = 64
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN = 0
+export REGFILE_UTILIZATION = 70
+export PIPE_STRIP = 8
+export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_outline.tcl
+export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_floorplan.tcl
+export PDN_TCL = $(UPB_SCRIPTS)/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(UPB_SCRIPTS)/tile_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -corner_avoidance 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(UPB_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0 core_clk:1
+export SCAN_PIN_EDGE = north
+
+# CLOCK TREE AND ROUTING
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,58 @@
+UPB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+UPB_SCRIPTS := $(UPB_ROOT)/flow/scripts
+UPB_TILE_VIEWS := $(UPB_ROOT)/build/upb_tile/views
+export UPB_CONSTRAINTS := $(UPB_ROOT)/constraints
+
+export PLATFORM = asap7
+export DESIGN_NAME = upb_top
+export DESIGN_NICKNAME = upb_top
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(UPB_ROOT)/rtl/*.sv))
+export SDC_FILE = $(UPB_ROOT)/constraints/upb_top.flow.sdc
+export SYNTH_NETLIST_FILES = $(UPB_ROOT)/build/upb_top/synth/upb_top.v
+
+# LIBRARIES AND MACROS
+# The tile is a hardened block from its own run, and the SRAMs have typical views only.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(UPB_TILE_VIEWS)/upb_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_fast.lib
+
+# FLOORPLAN
+export TILE_CHANNEL = 10
+export MACRO_CHANNEL = 14
+export BAND_HEIGHT = 100
+export KEEP_OUT = 40
+export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(UPB_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(UPB_SCRIPTS)/top_tapcell.tcl
+export PDN_TCL = $(UPB_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(UPB_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(UPB_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:6 cfg_clk:7
+export SCAN_PIN_EDGE = south
+# The reset synchronizers stay plain flops, so that no chain passes through a synchronizer.
+export SCAN_EXCLUDE = *reset_sync/u_sync/*
+
+# CLOCK TREE AND ROUTING
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+tile_place_1,worktree,upb_tile,place,-92.9,-60912.6,-9.8,,,,
+tile_place_2,worktree,upb_tile,place,-39.4,-39.4,-7.3,,,,
+tile_place_3,worktree,upb_tile,place,-38.8,-42.6,-6.7,,,,
+tile_place_4,e6b2716,upb_tile,place,-26.3,-148.7,3.8,,,2431,16252
+top_place_1,e6b2716,upb_top,place,-562.3,-700071.9,,,,,
+top_place_2,e6b2716,upb_top,place,-416.6,-175134.8,-3098.6,,,68915,90537
+top_place_3,e6b2716,upb_top,place,-250.2,-92099.1,19.1,,,68882,90089
