@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Holds the flow's last placement to its timing and constraint health.
+
+Each argument is LEVEL:WORK_DIR. The check fails on negative setup slack at placement that
+signoff/pending does not list under flow_LEVEL_place_setup, on a constraint that matched
+nothing, on an unplaced or illegal instance reported by the placer, and on a missing or
+unreadable metrics file or log.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+STAGE = "3_5_place_dp"
+UNMATCHED = re.compile(r"\[(WARNING|ERROR) STA-\d+\].*(not found|matched no|no such (pin|port|net|clock|instance))",
+                       re.IGNORECASE)
+PLACEMENT = re.compile(r"\[ERROR (DPL|GPL|PPL|PDN)-\d+\]")
+
+
+def pending_rows(path):
+    rows = {}
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def check_level(level, work, pending):
+    failures = []
+    base = work / "logs" / "asap7" / level / "base"
+    metrics_file = base / f"{STAGE}.json"
+    if not metrics_file.is_file():
+        return [f"{level}: no metrics at {metrics_file}"]
+    metrics = json.loads(metrics_file.read_text())
+    key = "detailedplace__timing__setup__ws"
+    if key not in metrics:
+        return [f"{level}: {metrics_file} has no {key}"]
+    setup = float(metrics[key])
+    tns = float(metrics.get("detailedplace__timing__setup__tns", 0.0))
+    row = f"flow_{level}_place_setup"
+    print(f"FIGURE {level}.place_setup_ws_ps {setup:.1f}")
+    print(f"FIGURE {level}.place_setup_tns_ps {tns:.1f}")
+    if setup < 0 and row not in pending:
+        failures.append(f"{level}: setup WNS {setup:.1f} ps at placement, not listed as {row}")
+    if setup >= 0 and row in pending:
+        failures.append(f"{level}: {row} is listed but placement meets setup; remove the row")
+
+    logs = sorted(base.glob("[123]_*.log"))
+    if not logs:
+        failures.append(f"{level}: no flow logs under {base}")
+    for log in logs:
+        for line in log.read_text(errors="replace").splitlines():
+            if UNMATCHED.search(line):
+                failures.append(f"{level}: {log.name}: {line.strip()}")
+            elif PLACEMENT.search(line):
+                failures.append(f"{level}: {log.name}: {line.strip()}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("levels", nargs="+", help="LEVEL:WORK_DIR")
+    arguments = parser.parse_args()
+
+    if not arguments.pending.is_file():
+        print(f"no pending list at {arguments.pending}")
+        return 1
+    pending = pending_rows(arguments.pending)
+
+    failures = []
+    for item in arguments.levels:
+        level, _, work = item.partition(":")
+        if not work:
+            print(f"bad argument {item}")
+            return 1
+        failures += check_level(level, Path(work), pending)
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print("flow check: every level passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
