@@ -13,7 +13,6 @@ ITER_LATENCY = 18       # port 5 read to readable result
 ENTRIES = 24
 CHILDREN = 8
 PROGRAM_LIMIT = 256
-FIXED_ACCUMULATION = True
 
 # OPERAND CODES
 BYPASS_MUL = 24
@@ -240,7 +239,8 @@ def build(leaf):
 #
 # Pass 2 is software pipelined: the ops of one child follow a fixed template, and child c
 # starts c periods after child 0. Everything else is list scheduled around those slots, in the
-# order of the operation list, with the entries that pass 2 will need held back.
+# order of the operation list, with the entries that pass 2 will need held back. The template
+# may leave the quadrupole accumulations free, and the list scheduler then fits them in.
 
 def bypass_allowed(producer, consumer):
     """A squashed producer may only feed a consumer that is squashed too."""
@@ -261,108 +261,122 @@ def resource(op):
     return {"mul": "mul", "add": "add", "load": "req"}[op.unit]
 
 
-def fixed(op):
-    """Pass 2 ops other than the accumulations have fixed slots."""
-    return op.stream == "shift" and (FIXED_ACCUMULATION or not (op.results and op.results[0].chain is not None))
+def fixed(op, knobs):
+    """Pass 2 ops have fixed slots, the accumulations only when the knob says so."""
+    accumulation = bool(op.results) and op.results[0].chain is not None
+    return op.stream == "shift" and (knobs["fixed_accumulation"] or not accumulation)
 
 
-def template(program, period, rng, noise=8, slack=4, accumulate_from=0):
-    """Offsets of one child's pass 2 ops, modulo scheduled, with their register demand."""
-    ops = [op for op in program.ops if fixed(op) and op.child == 0]
-    offset = {}
-    used = set()
+def holds_from(op, t):
+    """First cycle in which a result owns its entry."""
+    return t + PIPE_LATENCY if op.unit in ("mul", "add") else t
 
-    def place(op, earliest):
-        t = earliest
-        while (resource(op), t % period) in used:
-            t += 1
-        offset[op] = t
-        used.add((resource(op), t % period))
 
-    def earliest(op):
-        t = 0
-        for source in op.sources:
-            if isinstance(source, Value) and source.producer in offset:
-                t = max(t, offset[source.producer] + latency(source.producer, source))
-        for other, distance in op.hints:
-            if other in offset:
-                t = max(t, offset[other] + distance)
-        if op.results and op.results[0].chain is not None:
-            t = max(t, accumulate_from)
-        return t
+def template(program, period, rng, rounds=20, moves=300):
+    """Offsets of one child's pass 2 ops, modulo scheduled for the fewest live entries."""
+    ops = [op for op in program.ops if op.stream == "shift" and op.child == 0]
+    inside = set(ops)
+    sources = {op: [(s.producer, s) for s in op.sources if isinstance(s, Value) and s.producer in inside]
+               for op in ops}
+    readers = {op: [] for op in ops}
+    for op in ops:
+        for producer, value in sources[op]:
+            readers[producer].append((op, value))
 
     height = {}
     for op in reversed(ops):
-        height[op] = max([latency(op, v) + height[c] for v in op.results for c in v.consumers if c in ops]
-                         + [0])
-    priority = {op: height[op] + rng.random() * noise for op in ops}
-    remaining = list(ops)
-    t = 0
-    while remaining:
-        for op in sorted(remaining, key=lambda op: -priority[op]):
-            ready = all(not isinstance(s, Value) or s.producer not in ops or s.producer in offset
-                        for s in op.sources)
-            ready = ready and all(other in offset for other, _ in op.hints if other in ops)
-            if ready and earliest(op) <= t and (resource(op), t % period) not in used:
-                offset[op] = t
-                used.add((resource(op), t % period))
-                remaining.remove(op)
-        t += 1
+        height[op] = max([latency(op, v) + height[c] for c, v in readers[op]] + [0])
 
-    # move producers later where that shortens lifetimes
-    for _ in range(3):
-        for op in reversed(ops):
-            consumers = [(c, v) for v in op.results for c in v.consumers if c in offset]
-            if not consumers:
-                continue
-            latest = min(offset[c] - latency(op, v) for c, v in consumers)
-            for other in ops:
-                latest = min([latest] + [offset[other] - d for o, d in other.hints if o is op])
-            ending = 0
-            for source in set(s for s in op.sources if isinstance(s, Value) and s.producer in offset):
-                if max(offset[c] for c in source.consumers if c in offset) == offset[op]:
-                    ending += 1
-            if ending >= len(op.results):
-                continue
-            used.discard((resource(op), offset[op] % period))
-            t = latest
-            while t > offset[op] and (resource(op), t % period) in used:
-                t -= 1
+    def cost(offset):
+        live = [0] * period
+        for op in ops:
+            for value in op.results:
+                if value.chain is not None:
+                    continue
+                begin = holds_from(op, offset[op])
+                end = max([offset[c] for c, v in readers[op] if v is value] + [begin])
+                for t in range(begin, end + 1):
+                    live[t % period] += 1
+        return max(live) * 1000 + sum(live) * 10 + max(offset.values()) - min(offset.values())
+
+    def feasible(op, t, offset, used):
+        if (resource(op), t % period) in used and offset[op] % period != t % period:
+            return False
+        if any(t < offset[p] + latency(p, v) for p, v in sources[op]):
+            return False
+        return all(offset[c] >= t + latency(op, v) for c, v in readers[op])
+
+    best = None
+    for _ in range(rounds):
+        # randomized list schedule by height
+        priority = {op: height[op] + rng.random() * 12 for op in ops}
+        offset, used = {}, set()
+        remaining = list(ops)
+        while remaining:
+            op = max((o for o in remaining if all(p in offset for p, _ in sources[o])),
+                     key=lambda o: priority[o])
+            t = max([offset[p] + latency(p, v) for p, v in sources[op]] + [0])
+            while (resource(op), t % period) in used:
+                t += 1
             offset[op] = t
             used.add((resource(op), t % period))
+            remaining.remove(op)
 
-    start = min(offset.values())
-    offset = {op: t - start for op, t in offset.items()}
+        # single op moves that keep or lower the cost
+        score = cost(offset)
+        for _ in range(moves):
+            op = rng.choice(ops)
+            old = offset[op]
+            t = old + rng.choice((-3, -2, -1, 1, 2, 3))
+            if not feasible(op, t, offset, used):
+                continue
+            used.discard((resource(op), old % period))
+            used.add((resource(op), t % period))
+            offset[op] = t
+            new = cost(offset)
+            if new <= score:
+                score = new
+                continue
+            used.discard((resource(op), t % period))
+            used.add((resource(op), old % period))
+            offset[op] = old
 
-    # entries held by pass 2 values, unrolled over every child
-    length = max(offset.values()) + 1
-    demand = [0] * (length + period * CHILDREN + 8)
+        if best is None or score < best[0]:
+            start = min(offset.values())
+            best = (score, {op: t - start for op, t in offset.items()})
+    return best[1]
+
+
+def demand(offset, period, knobs, slack=4):
+    """Entries held by the fixed pass 2 values, unrolled over every child."""
+    ops = [op for op in offset if fixed(op, knobs)]
+    total = [0] * (max(offset.values()) + 1 + period * CHILDREN + 8)
     for op in ops:
         for value in op.results:
             if value.chain is not None:
                 continue
             end = max([offset[c] for c in value.consumers if c in offset]
                       + [offset[op] + PIPE_LATENCY + slack])
-            begin = offset[op] + (PIPE_LATENCY if op.unit in ("mul", "add") else 0)
+            begin = holds_from(op, offset[op])
             for c in range(CHILDREN):
                 for t in range(begin + c * period, end + c * period + 1):
-                    demand[t] += 1
-    return offset, demand
+                    total[t] += 1
+    return total
 
 
 def list_schedule(program, knobs):
     rng = random.Random(knobs["seed"])
     reserve, window, spare, horizon = knobs["reserve"], knobs["window"], knobs["spare"], knobs["horizon"]
-    shape, demand = knobs["template"]
     period, base = knobs["period"], knobs["base"]
+    shape = {op: t for op, t in knobs["template"].items() if fixed(op, knobs)}
 
     # pass 2 ops at fixed cycles
     forced = {}
-    children = [[op for op in program.ops if fixed(op) and op.child == c] for c in range(CHILDREN)]
+    children = [[op for op in program.ops if fixed(op, knobs) and op.child == c] for c in range(CHILDREN)]
     for c, ops in enumerate(children):
         for first, op in zip(children[0], ops):
             forced[op] = base + c * period + shape[first]
-    forced_demand = [0] * base + demand
+    forced_demand = [0] * base + demand(shape, period, knobs)
     rotation, guard = knobs["rotation"], knobs["guard"]
     reserved = [[] for _ in range(ENTRIES)]
     for op, t in forced.items():
@@ -384,7 +398,7 @@ def list_schedule(program, knobs):
         rank = op.rank
         if op.stream == "quadrupole":
             rank += knobs["quad_delay"]
-        if op.stream == "shift" and not fixed(op):
+        if op.stream == "shift" and not fixed(op, knobs):
             rank -= 1000
         priority[op] = rank + knobs["noise"] * rng.random()
     order = sorted((op for op in program.ops if op not in forced), key=lambda op: priority[op])
@@ -615,21 +629,27 @@ def entry_free(owner, free_from, e, t):
 
 
 def best_schedule(leaf):
-    """Try the pass 2 period, its template and its start, and keep the shortest program."""
+    """Try templates, their start and the list priorities, and keep the shortest program."""
     best = None
-    for period in (15, 16, 17):
-        for template_seed in (0, 1):
-            for base in range(30 if leaf else 50, 90, 2):
-                for rotation in (2, 3):
-                    knobs = {"seed": 0, "noise": 0, "reserve": 2, "window": 10, "spare": 0,
-                             "horizon": 8, "quad_delay": 0, "period": period, "base": base,
-                             "rotation": rotation, "guard": 10, "template_seed": template_seed}
-                    program = build(leaf)
-                    knobs["template"] = template(program, period, random.Random(template_seed), 10)
-                    schedule = list_schedule(program, knobs)
-                    if schedule is not None and (best is None or schedule.length < best.length):
-                        best = schedule
-                        best.knobs = knobs
+    period = 14
+    for template_seed in range(4):
+        shape = template(build(leaf), period, random.Random(template_seed))
+        ranked = sorted(shape.items(), key=lambda item: item[0].rank)
+        for fixed_accumulation in (False, True):
+            for quad_delay, noise, seed in ((0, 0, 0), (20, 0, 0), (20, 2, 2)):
+                for base in range(40 if leaf else 60, 100):
+                    for rotation in (2, 3):
+                        knobs = {"seed": seed, "noise": noise, "reserve": 2, "window": 10, "spare": 0,
+                                 "horizon": 8, "quad_delay": quad_delay, "period": period, "base": base,
+                                 "rotation": rotation, "guard": 10, "template_seed": template_seed,
+                                 "fixed_accumulation": fixed_accumulation}
+                        program = build(leaf)
+                        firsts = [op for op in program.ops if op.stream == "shift" and op.child == 0]
+                        knobs["template"] = {op: t for op, (_, t) in zip(firsts, ranked)}
+                        schedule = list_schedule(program, knobs)
+                        if schedule is not None and (best is None or schedule.length < best.length):
+                            best = schedule
+                            best.knobs = knobs
     if best is None:
         sys.exit("schedule.py: no schedule found")
     return best
@@ -1044,6 +1064,19 @@ def write_doc(path, results):
     text += ["The node takes two cycles from dispatch to its first word, and the retire follows the",
              "last store's write response.",
              "",
+             "Pass 2 is software pipelined. Every child runs the same template of loads, multiplies and",
+             "adds, and child c starts c periods after child 0. At a period of 14 both pipes are full",
+             "with pass 2, so the template was chosen for the fewest entries live at once. Where the",
+             "quadrupole accumulations are left out of the template, they are list scheduled behind the",
+             "products, so the last pass 1 sums can still use the add pipe while pass 2 starts.",
+             ""]
+    rows = []
+    for name, schedule, _ in results:
+        knobs = schedule.knobs
+        rows.append([name, knobs["period"], knobs["base"],
+                     "yes" if knobs["fixed_accumulation"] else "no"])
+    text += rst_table(["program", "period", "first pass 2 word", "accumulations in the template"], rows)
+    text += [
              "Microword",
              "---------",
              "",
