@@ -1,0 +1,268 @@
+Burzil-UPB plan
+===============
+
+Burzil-UPB is the upward-pass engine of the tree-code gravity chip. It takes the octree's
+node descriptors and particles from the tree builder, computes each node's mass, center of
+mass, six quadrupole terms and opening radius bottom-up, and sends them to the network port.
+The chip carries two copies, one beside each tree-build engine. This note is the
+specification: it gives the structure, the clocking, the sizes and margins and the floorplan.
+What is seen at the ports and registers, the formats and the arithmetic are in
+:doc:`interface`, and the tile's cycle-by-cycle schedule is in :doc:`schedule`.
+
+Levels
+------
+
+We build two levels on ASAP7, both timed at core_clk = 851 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - instances
+   * - tile
+     - upb_tile
+     - sequencer, register file, multiply pipe, add pipe, iterative unit, load/store unit
+     - TILES, one master, flips allowed
+   * - top
+     - upb_top
+     - ingress, node table, scoreboard, dispatcher, crossbar, node store, particle buffer,
+       packer, registers, reset synchronizers
+     - 1
+
+TILES is set in upb_pkg. It is 12, the plan's start and the top of the accepted range of 7 to
+12; the cell counts of the first synthesis (see runs/) leave no reason to go lower.
+
+Data flow
+---------
+
+Descriptors and particles enter on the west edge. The ingress writes each descriptor into the
+node table and each particle into a block of the particle buffer, and tells the scoreboard
+that the node has arrived. A leaf is ready once its particle group is complete. An internal
+node is ready once its descriptor has arrived and all its children's results have left the
+packer. The dispatcher hands ready nodes to idle tiles. A tile reads its children's records
+(or its particles) through the crossbar in two passes, computes the node and writes the
+parent record back to the node store. It then raises its retire. The packer takes one retire
+at a time, reads the five record words, sends three result beats on the east edge and then
+credits the parent's scoreboard entry, frees a leaf's particle block and returns the
+children's slots to the tree builder.
+
+Back-pressure runs the other way. A stall on rs_tready holds the packer, a tile whose retire
+is not taken stays busy, the dispatcher has no idle tile, nodes wait in the scoreboard and
+leaf queue, and finally the ingress queues fill and stop returning credits. No stage drops
+anything, because every queue is either bounded by credits or, like the leaf queue, by the
+number of particle blocks.
+
+Clocking
+--------
+
+* core_clk, 851 ps, clocks everything but the AXI4-Lite port and the register view.
+* cfg_clk, 1702 ps, is core_clk divided by two by the chip's clock unit, with its rising edge
+  on a rising edge of core_clk. Both are created on their ports and timed together, so the
+  paths between the register view and the core copy are ordinary synchronous paths. A core
+  path into a cfg_clk flop has one core period, and a cfg path into a core flop has one core
+  period as well.
+* Tiles see core_clk only. The top's tree is balanced against the tiles' insertion delay.
+* Each tile has one clock gate at its datapath root, open from dispatch to the accepted
+  retire and during reset, and closed in any cycle in which the sequencer stalls, so that a
+  stall freezes issue and both pipes together. The port registers, the load/store unit and
+  the iterative unit are on the free-running branch. In the register file each of the three
+  write ports has a gate on its data and address registers, and each entry loads through its
+  own gate. Every gate is an ICG behind upb_clock_gate, with its test enable on scan_en and
+  its enable ORed with the domain's reset.
+* Shift mode: test_mode = 1 and scan_en = 1, both clocks at 5 ns in phase. In test mode the
+  reset synchronizers pass the reset pins straight through.
+
+Resets
+------
+
+Both resets are asserted asynchronously and synchronized in their own domain by a
+three-stage synchronizer, followed by a registered tree of two stages at the top and one
+more at each tile's port. Every flop has a synchronous reset, because ASAP7's scan flops have
+none. The minimum assertion of 16 core_clk cycles is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - core_clk cycles
+   * - synchronizer
+     - 3
+   * - reset tree (two at the top, one in the tile)
+     - 3
+   * - two cycles of the slower clock
+     - 4
+   * - first synchronous clear of every flop behind it
+     - 1
+   * - total, rounded up with margin
+     - 16
+
+The behaviour of each reset alone is in :doc:`interface`.
+
+Tile
+----
+
+The tile is a statically scheduled FP32 engine. Each cycle the sequencer issues one
+multiply, one add, one load request and one read on port 5 (store data or an iterative
+operand).
+
+* Register file: 24 entries of 32 bits, read ports 1 to 4 for the two pipes, port 5 captured
+  in a register at the file's edge, and write ports for the multiply result, the add result
+  and the load pair. Reads and the bypass from both pipes' write-port registers reach the
+  operand flops in one cycle. The microcode selects each operand's source statically, so no
+  address comparator sits on that path.
+* Multiply pipe: radix-4 Booth, compressor tree and a prefix final adder, three stages.
+* Add pipe: align, prefix mantissa adder with leading-zero count, normalize and round, three
+  stages. Issue to dependent issue is four cycles in both pipes.
+* Iterative unit: radix-4 digit recurrence for the reciprocal and the square root, correctly
+  rounded.
+* Load/store unit: a request queue of four, bypassed when empty, 16 tags and the tag table
+  that steers each response to its register pair.
+
+Loads are the only variable latency. The sequencer keeps a pending bit for every pair that
+waits for a load or an iterative result, and stalls the whole datapath when an operation
+needs one. Every destination is reserved from issue to its last read, so a stall can never
+expose an old or a new value too early.
+
+Seven-cycle read
+~~~~~~~~~~~~~~~~
+
+An uncontended node store read takes seven cycles from the cycle in which the tile's request
+register is loaded to the first cycle in which both words can be read. Every stage is a
+register, and every long wire has a whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register loaded
+     - where
+   * - 0
+     - tile request port register
+     - tile, north edge
+   * - 1
+     - crossbar input queue head
+     - band center
+   * - 2
+     - macro input register
+     - beside the node store macro
+   * - 3
+     - macro read
+     - node store
+   * - 4
+     - crossbar return register
+     - band center
+   * - 5
+     - tile response port register
+     - tile, north edge
+   * - 6
+     - register file pair
+     - tile
+   * - 7
+     - readable
+     -
+
+Port budgets
+------------
+
+The top's port budgets are the requirements'. Inputs go straight into a flop and outputs
+come straight from one.
+
+Every tile port is registered inside the tile and driven or captured by a register at the
+top, so a path across the tile edge has a flop at both ends. We give the tile 600 ps of
+external delay on every input and output. That leaves 851 - 600 - 25 = 226 ps inside the
+tile for a port buffer and the flop's setup or clock-to-output, and 600 ps at the top for
+the clock-to-output of the top's flop, the wire of up to about 250 um across the band and
+a repeater or two. The largest distance is from the crossbar at the band's center to the
+far corner of an end tile.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - organization
+   * - node moment store
+     - fakeram_256x64
+     - 10
+     - two banks of five, bank = slot[0], row = slot[8:1], macro = record word
+   * - node table
+     - fakeram_256x128
+     - 2
+     - bank = slot[0]
+   * - particle buffer
+     - fakeram_256x128
+     - 2
+     - macro = particle index bit 0
+
+Each macro stands behind an SRAM wrapper. The macros have one read-write port, no write mask
+and typical-only Liberty, so their timing figures are estimates, derated by 10%.
+
+A full leaf costs the particle buffer 24 accesses (8 row writes and two row reads per particle,
+one per pass), so at one full leaf every 21.3 cycles the two macros are about 56% busy. An
+eight-child node costs its bank 40 reads in pass 1, 16 in pass 2 and 5 writes, spread over
+five macros.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east.
+
+* Top: a strip along the west edge holds the ingress, the scoreboard, the four 256x128 macros
+  with their pins facing east, and the dispatcher. A band runs east from it through the middle
+  of the die with the node store as one row of ten 256x64 macros in pairs that face a shared
+  pin channel, logic rows above and below them for the east-west wiring, the crossbar at the
+  band's center and the packer at the east end.
+* Tiles stand in two rows of TILES/2 above and below the band with their ports facing it: the
+  south row at R0 with ports on the tile's north edge, the north row flipped (MX). Channels
+  between tiles are at most 12 um.
+* The 40 x 40 um keep-out for the chip's thermal and process monitor takes the north-east
+  corner. The east-most north tile therefore moves south into the band's east end, and the
+  packer sits beside it next to the rs_* pins.
+* Tile: ports on the north edge with the load/store unit beside them, the register file in the
+  middle as one fenced, contiguous region, the multiply pipe on one side and the add pipe on
+  the other with their operand flops on the file's edges, the iterative unit beside the file
+  and the sequencer at the far end.
+* Routing: tiles use M1 to M6 for signals. The top uses up to M7, over the tiles on M7 only.
+  M8 and M9 carry only power.
+
+The figures of the first placed runs, the tracks over each macro column and the final die
+size are recorded in runs/.
+
+Power grid
+----------
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on the M6 straps. The
+top has rails and M5/M6 straps in the band, the strip and the channels, M5 straps over the
+macros' M4 pins with M6 straps across them, M7 straps over the whole die tied to M6 below and
+to the M8/M9 mesh above, and the mesh fed at the bump locations given as power sources. The
+static drop limit of 3% is shared out as 2.4% for the top and 0.6% inside a tile, because the
+two drops add. For analysis each 256x64 macro draws 3 mW and each 256x128 macro 5 mW.
+
+Test
+----
+
+Full scan with ASAP7 scan flops. Each tile has two chains. The top has eight: chains 0 to 5
+each pass through the two chains of two neighbouring tiles in floorplan order, chain 6 holds
+the top's core_clk flops and chain 7 its cfg_clk flops, so that no chain crosses clocks.
+Chains are stitched by location after global placement.
+
+Verification
+------------
+
+* A reference model (upb_model_pkg) with bit-exact FP32 and the node computation in the order
+  of :doc:`interface`, cross-checked against the host's float32 hardware with flush-to-zero
+  set.
+* The tile testbench (upb_tile_tb) and the top testbench (upb_top_tb), both self-checking
+  against the model and written from the specification by engineers other than the RTL's
+  authors. The tile's workload prints the largest dispatch-to-retire time of an eight-child
+  node or full leaf, and the top's the mean interval between such results.
+* Murphi models of the slot and scoreboard protocol, run by ``make model`` (see
+  :doc:`protocol_model`).
+* Unit tests of the floating-point units, the load/store unit, the crossbar and the registers.
+* Own checks of the targets that sign-off does not measure, listed in the README.
