@@ -539,7 +539,8 @@ Where requests meet
      - outcome
    * - scoreboard entry
      - a descriptor's arrival and a child's credit in one cycle
-     - both take effect; the node is ready in the next cycle if the count is complete
+     - both take effect in one update of the entry, one cycle after they reach the scoreboard;
+       the node is ready in the cycle after that if the count is complete
    * - scoreboard entry
      - a credit and the dispatch of the same entry
      - cannot happen: a dispatched internal node has all its credits

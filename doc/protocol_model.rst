@@ -148,8 +148,10 @@ These are the decisions that the models rest on. The RTL must keep each of them.
    for such an entry arrives three cycles later at the earliest, so a clear that is up to two
    cycles late would also be safe, but that was not run.
 #. A credit is applied only after the third beat of the child's result has been accepted.
-#. A credit and a descriptor for one entry in one cycle both take effect, and the ready bit
-   is computed from the entry's new values, so the node is ready in the next cycle.
+#. A credit and a descriptor for one entry in one cycle both take effect in one update, and
+   the ready bit is computed from the entry's new values. The RTL registers arrivals, credits
+   and releases alike for one cycle before the update, which keeps their order, so the node
+   is ready two cycles after they reach the scoreboard.
 #. The pick clears the ready bit (or pops the leaf queue) and marks the tile busy in the
    cycle in which it is made.
 #. A credit for an entry that is dispatched, or that holds a leaf, sets ``count_mismatch``

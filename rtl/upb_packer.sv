@@ -246,9 +246,47 @@ module upb_packer
     end
   end
 
+  // BEAT SELECT
+  // The beat counter is kept as one-hot copies, one for each 16 bits of rs_tdata, so that
+  // each result bit picks its beat beside its own flop instead of from one distant counter.
+  localparam int SLICES = 8;
+  localparam int SLICE_W = 128 / SLICES;
+
+  logic [2:0]   beat_select [SLICES];
+  logic [2:0]   moved_select;
+  logic [2:0]   held_select;
+  logic [127:0] beat_data;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      moved_select[b] = moved_next == 2'(b);
+      held_select[b] = held_next == 2'(b);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rs_tvalid || rs_tready) begin
-      rs_tdata <= send_data[128*send_next +: 128];
+    if (!rst_n) begin
+      for (int k = 0; k < SLICES; k++) begin
+        beat_select[k] <= 3'b001;
+      end
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        beat_select[k] <= rs_tready ? moved_select : held_select;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      beat_data[i] = (beat_select[i / SLICE_W][0] && send_data[i])
+                     || (beat_select[i / SLICE_W][1] && send_data[128 + i])
+                     || (beat_select[i / SLICE_W][2] && send_data[256 + i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      rs_tdata[i] <= rs_tready ? beat_data[i] : (rs_tvalid ? rs_tdata[i] : beat_data[i]);
     end
   end
 
