@@ -63,6 +63,7 @@ module upb_dispatcher
   logic [GROUPS-1:0]  later_groups;
 
   logic [15:0]        upper_q;
+  logic [15:0]        upper_high_q;
   logic [3:0]         pointer_group_q;
   logic [3:0]         next_group_q;
   logic               next_group_valid_q;
@@ -81,17 +82,24 @@ module upb_dispatcher
 
   always_ff @(posedge clk) begin
     upper_q <= pointer_group & above_entry;
+    upper_high_q <= slot_high[16*entry_ptr[7:4] +: 16];
     pointer_group_q <= entry_ptr[7:4];
     next_group_q <= (|later_groups) ? first16(later_groups) : first16(group_any);
     next_group_valid_q <= |group_any;
   end
 
   // ENTRY PICK, SECOND STAGE
+  // The slot bits of the candidate's group are registered beside it, so that the node table
+  // read selects bit 8 of the slot from sixteen flops rather than from all 256 entries. A ready
+  // entry keeps its slot bit until it is taken.
   logic [15:0]        chosen_group;
+  logic [15:0]        chosen_high;
   logic               candidate_valid;
   logic [ENTRY_W-1:0] candidate_entry;
+  logic [15:0]        candidate_high;
 
   assign chosen_group = ready[16*next_group_q +: 16];
+  assign chosen_high = slot_high[16*next_group_q +: 16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,8 +112,10 @@ module upb_dispatcher
   always_ff @(posedge clk) begin
     if (|upper_q) begin
       candidate_entry <= {pointer_group_q, first16(upper_q)};
+      candidate_high <= upper_high_q;
     end else begin
       candidate_entry <= {next_group_q, first16(chosen_group)};
+      candidate_high <= chosen_high;
     end
   end
 
@@ -216,7 +226,7 @@ module upb_dispatcher
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      read_slot <= choose_leaf ? leaf_slot : {slot_high[candidate_entry], candidate_entry};
+      read_slot <= choose_leaf ? leaf_slot : {candidate_high[candidate_entry[3:0]], candidate_entry};
       read_tile <= tile_pick;
     end
   end

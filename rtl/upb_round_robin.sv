@@ -12,7 +12,6 @@ module upb_round_robin #(
   logic [N-1:0] masked;
   logic [N-1:0] masked_below;
   logic [N-1:0] request_below;
-  logic [N-1:1] grant_below;
 
   // FIRST REQUEST IN EACH ORDER
   // Each position ORs its lower bits on its own, so that synthesis builds a tree per bit
@@ -33,20 +32,13 @@ module upb_round_robin #(
   assign grant = (|masked) ? (masked & ~masked_below) : (request & ~request_below);
 
   // PRIORITY UPDATE
-  always_comb begin
-    for (int i = 1; i < N; i++) begin
-      grant_below[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        grant_below[i] = grant_below[i] | grant[j];
-      end
-    end
-  end
-
+  // The positions above the grant are the same prefix terms that chose it, so the update does
+  // not wait for the grant, which drives the wide data muxes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_last <= '0;
     end else if (|request) begin
-      above_last <= grant_below;
+      above_last <= (|masked) ? masked_below[N-1:1] : request_below[N-1:1];
     end
   end
 

@@ -428,7 +428,9 @@ module upb_top
   logic [127:0]  pb_wdata [2];
   logic [127:0]  pb_rdata [2];
 
-  upb_xbar u_xbar (
+  upb_xbar #(
+    .PACKER_WRITES (1'b0)
+  ) u_xbar (
     .clk       (core_clk),
     .rst_n     (core_rst),
     .rq_valid  (rq_valid),
