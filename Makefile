@@ -68,3 +68,14 @@ early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
 
 flow-slack: $(upb_tile_RESULTS)/3_place.odb $(upb_top_RESULTS)/3_place.odb
 	python3 scripts/check_flow.py --pending signoff/pending upb_tile:build/upb_tile upb_top:build/upb_top
+
+# PICTURES
+# The README's layout pictures, from the latest placed or routed DEF of each level.
+PICTURE_STAGE ?= 3_place
+pictures: $(upb_tile_RESULTS)/$(PICTURE_STAGE).def $(upb_top_RESULTS)/$(PICTURE_STAGE).def $(TILE_LEF)
+	mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(upb_tile_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=doc/img/upb_tile.png \
+	  PICTURE_RESOLUTION=0.1 openroad -exit -no_init flow/scripts/picture.tcl > build/picture_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(upb_top_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=doc/img/upb_top.png \
+	  PICTURE_BLOCK_LEF=$(TILE_LEF) PICTURE_RESOLUTION=0.5 openroad -exit -no_init flow/scripts/picture.tcl > build/picture_top.log 2>&1
+.PHONY: pictures
