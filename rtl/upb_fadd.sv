@@ -123,6 +123,8 @@ module upb_fadd (
   // Stage 2 registers
   logic [27:0] s2_sum;
   logic [4:0] s2_leading_zeros;
+  logic [4:0] s2_shift_upper;  // copy of the count for the upper half of the shifter
+  logic [4:0] s2_shift_lower;  // copy of the count for the lower half of the shifter
   logic s2_zero;
   logic s2_subtract;
   logic [7:0] s2_exponent;
@@ -133,6 +135,8 @@ module upb_fadd (
     if (en) begin
       s2_sum <= frame_sum;
       s2_leading_zeros <= leading_zeros;
+      s2_shift_upper <= leading_zeros;
+      s2_shift_lower <= leading_zeros;
       s2_zero <= frame_sum == 28'd0;
       s2_subtract <= s1_subtract;
       s2_exponent <= s1_exponent;
@@ -147,14 +151,19 @@ module upb_fadd (
   // STAGE 3: NORMALIZE, ROUND, PACK
   // ==========================================================================
 
+  logic [27:0] shifted_upper;
+  logic [27:0] shifted_lower;
   logic [27:0] normalized;
   logic [23:0] mantissa;
   logic round_bit, round_sticky, round_up;
   logic [23:0] rounded;
   logic round_carry;
-  logic [9:0] exponent;
 
-  assign normalized = s2_sum << s2_leading_zeros;
+  // Each count bit would drive 28 shifter inputs, so the count is registered three times and each
+  // copy drives half of the shifter or the exponent.
+  assign shifted_upper = s2_sum << s2_shift_upper;
+  assign shifted_lower = s2_sum << s2_shift_lower;
+  assign normalized = {shifted_upper[27:14], shifted_lower[13:0]};
   assign mantissa = normalized[27:4];
   assign round_bit = normalized[3];
   assign round_sticky = |normalized[2:0];
@@ -168,23 +177,62 @@ module upb_fadd (
     .carry_out (round_carry)
   );
 
-  assign exponent = {2'b00, s2_exponent} + 10'd1 - {5'd0, s2_leading_zeros} + {9'd0, round_carry};
+  // Exponent and range for both values of the rounding carry
+  // They are formed beside the shifter, so that the carry only selects between them.
+  logic [9:0] exponent_plain;
+  logic [9:0] exponent_carry;
+  logic underflow_plain, underflow_carry;
+  logic overflow_plain, overflow_carry;
+  logic [7:0] exponent;
+  logic underflow;
+  logic overflow;
+
+  assign exponent_plain = {2'b00, s2_exponent} + 10'd1 - {5'd0, s2_leading_zeros};
+  assign exponent_carry = {2'b00, s2_exponent} + 10'd2 - {5'd0, s2_leading_zeros};
+  assign underflow_plain = exponent_plain[9] || exponent_plain == 10'd0;
+  assign underflow_carry = exponent_carry[9] || exponent_carry == 10'd0;
+  assign overflow_plain = exponent_plain >= 10'd255;
+  assign overflow_carry = exponent_carry >= 10'd255;
+  assign exponent = round_carry ? exponent_carry[7:0] : exponent_plain[7:0];
+  assign underflow = round_carry ? underflow_carry : underflow_plain;
+  assign overflow = round_carry ? overflow_carry : overflow_plain;
+
+  // Packing
+  // A rounding carry leaves the rounded fraction at zero, which is also the fraction of every
+  // special result it can lead to, so the fraction is selected without the carry.
+  logic result_sign;
+  logic [7:0] result_exponent;
+  logic fraction_kept;
+  logic [22:0] result_fraction;
+
+  assign fraction_kept = ~s2_inf & ~s2_zero & ~underflow_plain & ~overflow_plain;
+  assign result_fraction = s2_nan ? QUIET_NAN[22:0] : (fraction_kept ? rounded[22:0] : 23'd0);
 
   // An exact zero sum is +0 unless both addends were -0, which only an effective addition can give.
   always_comb begin
     if (s2_nan) begin
-      result = QUIET_NAN;
+      result_sign = QUIET_NAN[31];
     end else if (s2_inf) begin
-      result = {s2_inf_sign, 8'hFF, 23'd0};
+      result_sign = s2_inf_sign;
     end else if (s2_zero) begin
-      result = {s2_sign & ~s2_subtract, 31'd0};
-    end else if (exponent[9] || exponent == 10'd0) begin
-      result = {s2_sign, 31'd0};
-    end else if (exponent >= 10'd255) begin
-      result = {s2_sign, 8'hFF, 23'd0};
+      result_sign = s2_sign & ~s2_subtract;
     end else begin
-      result = {s2_sign, exponent[7:0], rounded[22:0]};
+      result_sign = s2_sign;
     end
   end
+
+  always_comb begin
+    if (s2_nan || s2_inf) begin
+      result_exponent = 8'hFF;
+    end else if (s2_zero || underflow) begin
+      result_exponent = 8'h00;
+    end else if (overflow) begin
+      result_exponent = 8'hFF;
+    end else begin
+      result_exponent = exponent;
+    end
+  end
+
+  assign result = {result_sign, result_exponent, result_fraction};
 
 endmodule

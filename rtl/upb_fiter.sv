@@ -241,14 +241,9 @@ module upb_fiter (
   logic remainder_negative;
   logic [27:0] zero_test;
   logic remainder_nonzero;
-  logic [26:0] quotient;
-  logic top;
-  logic [23:0] mantissa;
-  logic round_bit, sticky, round_up;
-  logic [23:0] rounded;
-  logic round_carry;
-  logic [8:0] exponent;
   logic [31:0] final_result;
+  logic [26:0] candidate [2];
+  logic [31:0] candidate_result [2];
 
   upb_prefix_carry #(.WIDTH(27)) u_remainder_sign (
     .a         (residual_sum[26:0]),
@@ -261,36 +256,54 @@ module upb_fiter (
   assign zero_test = (residual_sum ^ residual_carry) ^ {residual_sum[26:0] | residual_carry[26:0], 1'b0};
   assign remainder_nonzero = |zero_test;
 
-  // A negative remainder means Q overshot, so Q - ulp is the truncated result.
-  assign quotient = remainder_negative ? root_minus : root;
-  assign top = quotient[25];
-  assign mantissa = top ? quotient[25:2] : quotient[24:1];
-  assign round_bit = top ? quotient[1] : quotient[0];
-  assign sticky = remainder_nonzero | (top & quotient[0]);
-  assign round_up = round_bit & (sticky | mantissa[0]);
+  // A negative remainder means Q overshot, so Q - ulp is the truncated result. Both are rounded
+  // while the remainder's sign resolves, and the sign only picks one of the two packed results.
+  assign candidate[0] = root;
+  assign candidate[1] = root_minus;
 
-  upb_prefix_adder #(.WIDTH(24), .TREE("SKLANSKY")) u_round (
-    .a         (mantissa),
-    .b         (24'd0),
-    .carry_in  (round_up),
-    .sum       (rounded),
-    .carry_out (round_carry)
-  );
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    logic top;
+    logic [23:0] mantissa;
+    logic round_bit, sticky, round_up;
+    logic [23:0] rounded;
+    logic round_carry;
+    logic [8:0] exponent_plain;
+    logic [8:0] exponent_carry;
+    logic [8:0] exponent;
 
-  assign exponent = exponent_base + {8'd0, top} + {8'd0, round_carry};
+    assign top = candidate[c][25];
+    assign mantissa = top ? candidate[c][25:2] : candidate[c][24:1];
+    assign round_bit = top ? candidate[c][1] : candidate[c][0];
+    assign sticky = remainder_nonzero | (top & candidate[c][0]);
+    assign round_up = round_bit & (sticky | mantissa[0]);
 
-  // Neither operation can overflow, and only the reciprocal can fall below the normal range.
-  always_comb begin
-    if (result_nan) begin
-      final_result = QUIET_NAN;
-    end else if (result_inf) begin
-      final_result = {result_sign, 8'hFF, 23'd0};
-    end else if (result_zero || exponent[8] || exponent == 9'd0) begin
-      final_result = {result_sign, 31'd0};
-    end else begin
-      final_result = {result_sign, exponent[7:0], rounded[22:0]};
+    upb_prefix_adder #(.WIDTH(24), .TREE("SKLANSKY")) u_round (
+      .a         (mantissa),
+      .b         (24'd0),
+      .carry_in  (round_up),
+      .sum       (rounded),
+      .carry_out (round_carry)
+    );
+
+    assign exponent_plain = exponent_base + {8'd0, top};
+    assign exponent_carry = exponent_base + {8'd0, top} + 9'd1;
+    assign exponent = round_carry ? exponent_carry : exponent_plain;
+
+    // Neither operation can overflow, and only the reciprocal can fall below the normal range.
+    always_comb begin
+      if (result_nan) begin
+        candidate_result[c] = QUIET_NAN;
+      end else if (result_inf) begin
+        candidate_result[c] = {result_sign, 8'hFF, 23'd0};
+      end else if (result_zero || exponent[8] || exponent == 9'd0) begin
+        candidate_result[c] = {result_sign, 31'd0};
+      end else begin
+        candidate_result[c] = {result_sign, exponent[7:0], rounded[22:0]};
+      end
     end
   end
+
+  assign final_result = remainder_negative ? candidate_result[1] : candidate_result[0];
 
   // ==========================================================================
   // REGISTERS

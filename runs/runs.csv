@@ -6,3 +6,8 @@ tile_place_4,e6b2716,upb_tile,place,-26.3,-148.7,3.8,,,2431,16252
 top_place_1,e6b2716,upb_top,place,-562.3,-700071.9,,,,,
 top_place_2,e6b2716,upb_top,place,-416.6,-175134.8,-3098.6,,,68915,90537
 top_place_3,e6b2716,upb_top,place,-250.2,-92099.1,19.1,,,68882,90089
+tile_place_5,worktree,upb_tile,place,-33.8,-212.6,,,,,
+tile_place_6,worktree,upb_tile,place,-58.0,-1132.2,,,,,
+tile_place_7,worktree,upb_tile,place,-42.6,-678.5,,,,,
+tile_place_8,worktree,upb_tile,place,-66.9,-869.3,,,,,
+tile_place_9,worktree,upb_tile,place,-19.3,-53.8,2.7,,,2441,16451

@@ -11,10 +11,10 @@ proc module_cells {block module} {
   }
 }
 
-proc fence {block name members box} {
+proc fence {block name members box type} {
   if {![llength $members]} { utl::error FLW 903 "No cells were found for the fence $name." }
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   odb::dbBox_create $region {*}$box
   foreach inst $members { $region addInst $inst }
   set dbu [$block getDbUnitsPerMicron]
@@ -22,6 +22,7 @@ proc fence {block name members box} {
   utl::info FLW 904 [format "Fence %s %.2f x %.2f um at (%.2f, %.2f) for %d cells" $name \
     [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] \
     [expr {$y0 / double($dbu)}] [llength $members]]
+  return $region
 }
 
 # REGISTER FILE
@@ -47,8 +48,79 @@ set y0 [expr {(([$core yMin] + [$core yMax] - $height) / 2) / $row_pair * $row_p
 
 set x1 [expr {$x0 + $width}]
 set y1 [expr {$y0 + $height}]
-fence $block regfile $members [list $x0 $y0 $x1 $y1]
+set regions [dict create]
+dict set regions u_regfile [fence $block regfile $members [list $x0 $y0 $x1 $y1] EXCLUSIVE]
 
 # PIPES
-fence $block fmul [module_cells $block u_fmul] [list [$core xMin] $y0 $x0 $y1]
-fence $block fadd [module_cells $block u_fadd] [list $x1 $y0 [$core xMax] $y1]
+dict set regions u_fmul [fence $block fmul [module_cells $block u_fmul] [list [$core xMin] $y0 $x0 $y1] EXCLUSIVE]
+dict set regions u_fadd [fence $block fadd [module_cells $block u_fadd] [list $x1 $y0 [$core xMax] $y1] EXCLUSIVE]
+
+# ITERATIVE UNIT
+# The unit stands south-east of the file, beside the sequencer that starts it and below the port 5
+# register on the file's east edge. Left free, its logic settled south of the fences and its result
+# register north of them, so that its last cycle crossed the file twice.
+set x_middle [expr {([$core xMin] + [$core xMax]) / 2 / [$site getWidth] * [$site getWidth]}]
+dict set regions u_fiter [fence $block fiter [module_cells $block u_fiter] \
+  [list $x_middle [$core yMin] [$core xMax] $y0] EXCLUSIVE]
+
+# GLUE
+# Synthesis optimizes across module borders and leaves some of the joining cells at the top level,
+# where no fence lets them in. A top-level cell that serves only one fenced unit, or a unit and the
+# file, joins that unit's fence, so that the add pipe's result no longer detours north of the fences.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[string first / [$inst getName]] >= 0 || [[$inst getMaster] isSequential]} continue
+  set touched {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { lappend touched port }
+    foreach other [$net getITerms] {
+      set path [string map {\\ {}} [[$other getInst] getName]]
+      if {[string first / $path] > 0} { lappend touched [lindex [split $path /] 0] }
+    }
+  }
+  set touched [lsort -unique $touched]
+  set units [lsearch -all -inline -not $touched u_regfile]
+  if {$units eq {} && $touched eq {u_regfile}} { set units u_regfile }
+  if {[llength $units] != 1 || ![dict exists $regions $units]} continue
+  [dict get $regions $units] addInst $inst
+  incr joined
+}
+utl::info FLW 908 "$joined top-level cells joined the fences of the units they serve."
+
+# BIT SLICES
+# Every bit of the file owns a horizontal slice of the fence, bit 0 to the south, and its flops are
+# fixed there. The bit's 24 entries stand as a block of four columns in the middle of the slice,
+# the multiply operand flops on the west edge and the add operand flops and the port 5 register on
+# the east edge, so that the read muxes of the bit lie between them. Left to the placer, each bit
+# gathers somewhere in the fence while its operand flops follow the pipes, and read nets reach
+# 45 um.
+set rows [expr {($y1 - $y0) / [$site getHeight]}]
+set pitch [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] + 5 * [$site getWidth]}]
+set block_x0 [expr {($x0 + $x1 - 4 * $pitch) / 2}]
+
+proc fix {inst x row} {
+  upvar site site y0 y0 core core
+  set x [expr {$x / [$site getWidth] * [$site getWidth]}]
+  set y [expr {$y0 + $row * [$site getHeight]}]
+  $inst setOrient [expr {(($y - [$core yMin]) / [$site getHeight]) % 2 ? "MX" : "R0"}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+set fixed 0
+foreach inst $members {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_regfile/entry\[(\d+)\]\[(\d+)\]} $name -> entry bit]} {
+    fix $inst [expr {$block_x0 + ($entry % 4) * $pitch}] [expr {$bit * $rows / 32 + $entry / 4}]
+  } elseif {[regexp {^u_regfile/(mul_a|mul_b|add_a|add_b|read_data)\[(\d+)\]} $name -> port bit]} {
+    set x [expr {[string match mul_* $port] ? $x0 : $x1 - [[$inst getMaster] getWidth]}]
+    set offset [expr {$port eq "read_data" ? 2 : [lsearch {mul_a mul_b add_a add_b} $port] % 2}]
+    fix $inst $x [expr {$bit * $rows / 32 + $offset}]
+  } else {
+    continue
+  }
+  incr fixed
+}
+utl::info FLW 907 "Fixed $fixed register-file flops in 32 bit slices."
