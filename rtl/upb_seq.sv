@@ -60,8 +60,10 @@ module upb_seq (
   logic [WORD_W-1:0] word;
   logic [WORD_W-1:0] rom_word;
 
+  // The program counter rests at 0 between nodes, so the first word is already read when a
+  // node starts and the start signal stays off the ROM address.
   upb_seq_rom u_rom (
-    .addr ({leaf, launch ? 8'd0 : pc}),
+    .addr ({leaf, pc}),
     .word (rom_word)
   );
 
@@ -165,6 +167,7 @@ module upb_seq (
       word <= rom_word;
     end else if (running & end_field) begin
       running <= 1'b0;
+      pc <= '0;
       word <= '0;
     end else if (running) begin
       pc <= pc + 8'd1;
