@@ -48,6 +48,7 @@ module upb_tile
   logic              ret_ack_q;
   logic [31:0]       inv_theta;
   logic [31:0]       root_size;
+  logic              busy;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -59,8 +60,10 @@ module upb_tile
     end
   end
 
+  // The node register follows the port while the tile is idle or being released, so that
+  // dsp_valid, which has only the top's share of the cycle left, drives no load enable.
   always_ff @(posedge core_clk) begin
-    if (dsp_valid) begin
+    if ((!busy || ret_ack_q) && !dispatch) begin
       node <= dsp_node;
     end
     inv_theta <= csr_inv_theta;
@@ -112,7 +115,6 @@ module upb_tile
   end
 
   // BUSY AND RETIRE
-  logic busy;
   logic finishing;
   logic stall;
   logic advance;

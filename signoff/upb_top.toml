@@ -47,48 +47,4 @@ reason = "chains 6 and 7 are stitched after global placement; their scan_out is 
 
 [[mutants.keep]]
 module = "upb_tile"
-reason = "a hardened block with its own testbench and mutant run; mutants inside it are judged at its own level"
-
-[[mutants.keep]]
-module = "upb_seq*"
-reason = "part of the hardened tile, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_regfile"
-reason = "part of the hardened tile, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_lsu"
-reason = "part of the hardened tile, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_fmul"
-reason = "one of the tile's arithmetic units, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_fadd"
-reason = "one of the tile's arithmetic units, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_fiter"
-reason = "one of the tile's arithmetic units, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_clock_gate"
-reason = "instantiated only inside the hardened tile, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_prefix_*"
-reason = "the tile's adders, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_leading_zeros"
-reason = "part of the tile's add pipe, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_booth_encoder"
-reason = "part of the tile's multiply pipe, judged by the tile's own mutant run"
-
-[[mutants.keep]]
-module = "upb_compressor_*"
-reason = "part of the tile's multiply pipe, judged by the tile's own mutant run"
+reason = "a hardened block with its own testbench and mutant run, which judge every module inside it"
