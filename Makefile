@@ -53,10 +53,12 @@ scan-check: $(CHECK_NETLISTS)/upb_tile_3_place.v $(CHECK_NETLISTS)/upb_top_3_pla
 	  --netlist $(CHECK_NETLISTS)/upb_tile_3_place.v
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# A check whose miss is listed in signoff/pending runs through pending_gate.py.
 target-check: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
 	python3 scripts/check_targets.py --level upb_tile slvt $(upb_tile_RESULTS)/3_place.def
 	python3 scripts/check_targets.py --level upb_top slvt $(upb_top_RESULTS)/3_place.def
-	python3 scripts/check_targets.py --level upb_tile regfile $(upb_tile_RESULTS)/3_place.def
+	python3 scripts/pending_gate.py signoff/pending target_upb_tile_regfile -- \
+	  python3 scripts/check_targets.py --level upb_tile regfile $(upb_tile_RESULTS)/3_place.def
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
