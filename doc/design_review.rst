@@ -53,7 +53,8 @@ make target of an own test.
      - high
      - Every gate's enable is ORed with its domain's reset; the reset length covers
        synchronizer, tree and two slow cycles.
-     - four-state reset simulation (own script, first full pass); upb_tile_tb:test=reset
+     - make reset-check (four-state, RTL and synthesized netlists; the netlist runs catch an
+       enable without the reset term); upb_tile_tb:test=reset
    * - DR-6
      - A beat sent before the ingress left reset was dropped, leaving the sender a credit
        short; a core-only reset lost the credits of queued beats.
@@ -82,7 +83,8 @@ make target of an own test.
      - high
      - A bit-sliced fence of about 32 x 32 um, port 5 captured at the file's edge, the
        iterative unit beside the file.
-     - own register-file region and read-net script (first full pass)
+     - scripts/check_targets.py regfile in CI: 25.5 um at tile_place_9, 36.8 um at
+       tile_place_11 (open, listed in signoff/pending)
    * - DR-11
      - The band's M5/M6 straps reached M8 only through the channels, dropping about 30 mV.
      - high

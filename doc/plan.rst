@@ -31,8 +31,14 @@ We build two levels on ASAP7, both timed at core_clk = 851 ps.
        packer, registers, reset synchronizers
      - 1
 
-TILES is set in upb_pkg. It is 12, the plan's start and the top of the accepted range of 7 to
-12; the cell counts of the first synthesis (see runs/) leave no reason to go lower.
+TILES is set in upb_pkg. The first synthesis at full size gave 14,689 cells for a tile and
+69,364 for the top's own logic (runs tile_place_1 and top_place_1), so twelve tiles come to
+about 246,000 cells, the nearest that the accepted range of 7 to 12 allows to the planned
+320,000. TILES stays at 12. Both levels are far from their estimates: the tile is about 40%
+below its 24,000 cells, because the register file and the pipes came out smaller than
+planned, and the top is about 2.5 times its 28,000, mostly the crossbar's fourteen input
+queues and return muxes (about 34,000 cells) and the scoreboard's 256 entries (about
+11,000).
 
 Data flow
 ---------
@@ -231,8 +237,17 @@ The floorplan follows the data flow from west to east.
 * Routing: tiles use M1 to M6 for signals. The top uses up to M7, over the tiles on M7 only.
   M8 and M9 carry only power.
 
-The figures of the first placed runs, the tracks over each macro column and the final die
-size are recorded in runs/.
+As placed (runs tile_place_11 and top_place_4), the tile is 42.6 x 85.3 um at 64% starting
+utilization, from 64% of the scan netlist's cell area with the height twice the width. The
+register file's fence is 26.3 x 53.5 um in the middle of the tile, with each operand bit in
+its own horizontal slice: the bit's 24 entries in the middle, the multiply operand flops on
+the west edge and the add and port 5 flops on the east edge. The pipes are fenced in 8 um
+strips on either side and the iterative unit south-east of the file. The longest read net was
+25.5 um (half-perimeter) in tile_place_9 and is 36.8 um in tile_place_11, where one read-address
+decode spans all 32 slices. The top is 366.8 x 271.1 um (1.35:1), with a west strip of
+61.4 um, a band of 100 um, tiles in two rows of six with 10 um channels and tile 11 moved
+south to y = 144.2 um below the keep-out. The tracks over each macro column are counted at
+the first global route.
 
 Power grid
 ----------
