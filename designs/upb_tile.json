@@ -19,11 +19,24 @@
     "rtl/upb_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.851, "target_ns": 0.851}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "upb_tile_tb",
-    "files": ["tb/upb_model_pkg.sv", "tb/upb_tile_tb.sv"],
+    "files": [
+      "tb/upb_model_pkg.sv",
+      "tb/upb_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 5,
@@ -36,14 +49,26 @@
       "+test=delays +seed=7",
       "+test=reset +seed=4",
       "+test=reset +seed=8",
-      "+test=special +seed=5"
+      "+test=special +seed=5",
+      "+test=wide +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/upb_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/upb_tile/config.mk", "sdc": ["constraints/upb_tile.func.sdc"]},
-  "goal": {"figure": "bench_node_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/upb_tile/config.mk",
+    "sdc": [
+      "constraints/upb_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_node_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -69,6 +69,7 @@ module upb_tile_tb;
   bit memory_delays;
   bit random_acks;
   bit special_values;
+  bit wide_values;                         // node magnitudes over the whole exponent range
   bit mid_resets;
 
   // RANDOM NUMBERS
@@ -156,7 +157,7 @@ module upb_tile_tb;
     while (!leaf && int'(job.node.slot) >= first && int'(job.node.slot) < first + count);
 
     // geometry and children
-    center_exponent = 120 + below(20);
+    center_exponent = wide_values ? 12 + below(228) : 120 + below(20);
     size_exponent = center_exponent - 2 - below(6);
     job.node.center_x = float_between(center_exponent - 3, center_exponent, random32() % 2 == 1);
     job.node.center_y = float_between(center_exponent - 3, center_exponent, random32() % 2 == 1);
@@ -164,7 +165,8 @@ module upb_tile_tb;
     job.root_size = float_between(127, 140, 1'b0);
     job.inv_theta = float_between(126, 128, 1'b0);
     for (int c = 0; c < 8; c++) begin
-      job.children[c].mass = float_between(115, 139, 1'b0);
+      job.children[c].mass = wide_values ? float_between(1 + below(100), 120 + below(130), 1'b0)
+                                         : float_between(115, 139, 1'b0);
       job.children[c].x = fp_add(job.node.center_x,
                                  float_between(size_exponent - 8, size_exponent, random32() % 2 == 1));
       job.children[c].y = fp_add(job.node.center_y,
@@ -685,6 +687,7 @@ module upb_tile_tb;
     memory_delays = test_name == "delays";
     random_acks = test_name != "workload";
     special_values = test_name == "special";
+    wide_values = test_name == "wide";
     mid_resets = test_name == "reset";
 
     errors = 0;
