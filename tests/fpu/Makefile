@@ -40,6 +40,7 @@ sim: vectors $(BUILD)/sources.f
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/sim.log
 
 prefix:
+	mkdir -p $(BUILD)/prefix
 	verilator --binary --timing -j $(JOBS) --top-module prefix_tb -Mdir $(BUILD)/prefix \
 	  $(RTL)/upb_prefix_adder.sv $(RTL)/upb_prefix_carry.sv $(abspath prefix_tb.sv) -o prefix_tb
 	$(BUILD)/prefix/prefix_tb | tee $(BUILD)/prefix.log
@@ -48,6 +49,7 @@ prefix:
 ITERATIVE = $(RTL)/upb_prefix_adder.sv $(RTL)/upb_prefix_carry.sv $(RTL)/upb_fiter.sv
 
 sweep:
+	mkdir -p $(BUILD)/sweep
 	verilator --cc --exe --build -O3 -j $(JOBS) --top-module upb_fiter -Mdir $(BUILD)/sweep \
 	  $(abspath $(ITERATIVE)) $(abspath fiter_sweep.cpp) -CFLAGS -msse2 -o fiter_sweep
 	$(BUILD)/sweep/fiter_sweep | tee $(BUILD)/sweep.log
