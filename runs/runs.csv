@@ -14,3 +14,4 @@ tile_place_9,worktree,upb_tile,place,-19.3,-53.8,2.7,,,2441,16451
 tile_place_10,c33a349,upb_tile,place,-47.5,-57.1,,,,,
 tile_place_11,08fc9cf,upb_tile,place,25.6,0.0,-4.6,,,2448,17144
 top_place_4,08fc9cf,upb_top,place,-279.4,-64781.4,-2.3,,,12667,87510
+top_place_5,worktree,upb_top,place,-326.2,-65400.0,,,,,
