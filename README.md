@@ -51,7 +51,9 @@ Closed:
 Open, each listed in signoff/pending with its figure:
 
 * The top misses setup at placement by 279 ps. The return registers of the crossbar are fed
-  from macros up to 180 um away within one cycle (runs/top_place_4.rst).
+  from macros up to 180 um away within one cycle (runs/top_place_4.rst). Registering the
+  particle data beside its macros moved the worst path to the node store's far macros without
+  shortening it, and was not kept (runs/top_place_5.rst).
 * The tile's longest register-file read net is 36.8 um against 35 um, one read-address decode
   that spans all bit slices (runs/tile_place_11.rst).
 
