@@ -43,7 +43,11 @@ reset-check: $(upb_tile_NETLIST) $(upb_top_NETLIST)
 	python3 tests/reset/run_reset.py upb_tile --netlist $(upb_tile_NETLIST)
 	python3 tests/reset/run_reset.py upb_top --netlist $(upb_top_NETLIST) --netlist $(upb_tile_NETLIST)
 
-$(CHECK_NETLISTS)/%_3_place.v: build/%/results/asap7/%/base/3_place.odb tests/scan/write_netlist.tcl
+$(CHECK_NETLISTS)/upb_tile_3_place.v: $(upb_tile_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call write_placed_netlist,$<,$@)
+
+$(CHECK_NETLISTS)/upb_top_3_place.v: $(upb_top_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call write_placed_netlist,$<,$@)
 
