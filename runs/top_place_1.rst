@@ -8,13 +8,9 @@ floorplan came out at 365.8 x 270.0 um (1.35:1), with tiles of 42.4 x 84.8 um in
 10 um channels, the keep-out of 40 x 40 um at the north-east corner and tile 11 moved south to
 y = 144.2 um.
 
-The first placement stopped in legalization:
-
-.. code-block:: text
-
-   [WARNING DPL-9532] 6586 of them are fixed and lie under a placement blockage, first
-   PHY_EDGE_ROW_686_7_Right_8.
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+The first placement stopped in legalization. The placement check found 6,586 fixed cells
+under placement blockages, the first of them an end cap of a row in a channel. The placer's
+own messages are kept with the tool notes in tools/.
 
 The channels and the keep-out were hard placement blockages, but their rows remained, and the
 tap step filled them with taps and end caps. The macro step now cuts the rows out of every
