@@ -12,7 +12,8 @@ macros.
 
 **Status: not signed off.** Both levels are placed at full size. Routing, clock trees and a
 whole sign-off run are the next work. Figures below come from commit 08fc9cf unless a
-row names another run.
+row names another run. A clean checkout of commit 0320adc, whose RTL and flow are the same,
+gave the same placed figures through `make test`.
 
 ## Targets and results
 
