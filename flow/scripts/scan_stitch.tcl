@@ -2,6 +2,7 @@
 # and the scan flops of each clock are shared among its chains in vertical slices. A chain runs
 # away from the scan pins' edge (SCAN_PIN_EDGE) through the west half of its slice and back
 # through the east half, in bands that turn at each end, so that both its ends lie near the pins.
+# The flops of a region named in SCAN_GROUPS form one run of their own within their chain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(5.4 * $dbu)}]
@@ -74,7 +75,48 @@ proc walk {entries band direction} {
   lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] { lindex $entry 0 }
 }
 
+# Entries {inst x y}, out through the west half and back through the east half.
+proc u_walk {entries band out back} {
+  set entries [lsort -integer -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  concat [walk [lrange $entries 0 [expr {$half - 1}]] $band $out] [walk [lrange $entries $half end] $band $back]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# A fenced group joins the chain as one run, inserted where it lengthens the chain least. Its run
+# starts and ends on the same edge of the fence, so that the group's flops hand the chain on to a
+# neighbour at the fence's edge and their output nets stay inside it.
+proc splice {chain run} {
+  if {![llength $run]} { return $chain }
+  if {![llength $chain]} { return $run }
+  set first [lindex $run 0]
+  set last [lindex $run end]
+  set best 0
+  set best_cost [distance $last [lindex $chain 0]]
+  for {set i 1} {$i <= [llength $chain]} {incr i} {
+    set before [lindex $chain [expr {$i - 1}]]
+    if {$i == [llength $chain]} {
+      set cost [distance $before $first]
+    } else {
+      set after [lindex $chain $i]
+      set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
+    }
+    if {$cost < $best_cost} {
+      set best $i
+      set best_cost $cost
+    }
+  }
+  linsert $chain $best {*}$run
+}
+
 lassign [expr {$::env(SCAN_PIN_EDGE) eq "south" ? {up down} : {down up}}] out back
+# Fence regions whose flops are stitched as one run (SCAN_GROUPS, optional).
+set groups [expr {[info exists ::env(SCAN_GROUPS)] ? $::env(SCAN_GROUPS) : {}}]
 
 # FLOPS BY CLOCK
 set flops [dict create]
@@ -106,8 +148,17 @@ foreach {clock indexes} $chains {
   foreach chain $indexes {
     set slice [lrange $placed 0 [expr {$per_slice - 1}]]
     set placed [lrange $placed $per_slice end]
-    set half [expr {[llength $slice] / 2}]
-    set ordered [concat [walk [lrange $slice 0 [expr {$half - 1}]] $band $out] [walk [lrange $slice $half end] $band $back]]
+    set grouped {}
+    set rest {}
+    foreach entry $slice {
+      set region [[lindex $entry 0] getRegion]
+      if {$region ne "NULL" && [lsearch -exact $groups [$region getName]] >= 0} {
+        lappend grouped $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set ordered [splice [u_walk $rest $band $out $back] [u_walk $grouped $band $out $back]]
 
     set previous [chain_start $block scan_in\[$chain\]]
     foreach inst $ordered {

@@ -41,6 +41,7 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(UPB_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
 export SCAN_PIN_EDGE = north
+export SCAN_GROUPS = regfile
 
 # CLOCK TREE AND ROUTING
 export HOLD_SLACK_MARGIN = 15
