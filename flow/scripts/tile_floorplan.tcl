@@ -27,8 +27,8 @@ proc fence {block name members box type} {
 
 # REGISTER FILE
 # The file stands in an exclusive rectangle in the middle of the core, sized for its own cells at
-# REGFILE_UTILIZATION. The multiply pipe takes the strip of PIPE_STRIP um to its west and the add
-# pipe the strip to its east, so that both sit against the file's operand flops.
+# REGFILE_UTILIZATION. The multiply pipe takes the strip of MUL_STRIP um to its west and the add
+# pipe the strip of ADD_STRIP um to its east, so that both sit against the file's operand flops.
 set members [module_cells $block u_regfile]
 set area 0.0
 foreach inst $members {
@@ -39,14 +39,12 @@ foreach inst $members {
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_pair [expr {2 * [$site getHeight]}]
-set width [expr {[$core dx] - 2 * round($::env(PIPE_STRIP) * $dbu)}]
-set width [expr {$width / [$site getWidth] * [$site getWidth]}]
+set x0 [expr {([$core xMin] + round($::env(MUL_STRIP) * $dbu)) / [$site getWidth] * [$site getWidth]}]
+set x1 [expr {([$core xMax] - round($::env(ADD_STRIP) * $dbu)) / [$site getWidth] * [$site getWidth]}]
+set width [expr {$x1 - $x0}]
 set height [expr {$area / ($::env(REGFILE_UTILIZATION) / 100.0) * $dbu * $dbu / $width}]
 set height [expr {int(ceil($height / $row_pair)) * $row_pair}]
-set x0 [expr {(([$core xMin] + [$core xMax] - $width) / 2) / [$site getWidth] * [$site getWidth]}]
 set y0 [expr {(([$core yMin] + [$core yMax] - $height) / 2) / $row_pair * $row_pair}]
-
-set x1 [expr {$x0 + $width}]
 set y1 [expr {$y0 + $height}]
 set regions [dict create]
 dict set regions u_regfile [fence $block regfile $members [list $x0 $y0 $x1 $y1] EXCLUSIVE]
@@ -95,9 +93,10 @@ utl::info FLW 908 "$joined top-level cells joined the fences of the units they s
 # the multiply operand flops on the west edge and the add operand flops and the port 5 register on
 # the east edge, so that the read muxes of the bit lie between them. Left to the placer, each bit
 # gathers somewhere in the fence while its operand flops follow the pipes, and read nets reach
-# 45 um.
+# 45 um. The columns stand ten sites apart: five left the global router short of horizontal tracks
+# along the block.
 set rows [expr {($y1 - $y0) / [$site getHeight]}]
-set pitch [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] + 5 * [$site getWidth]}]
+set pitch [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] + 10 * [$site getWidth]}]
 set block_x0 [expr {($x0 + $x1 - 4 * $pitch) / 2}]
 
 proc fix {inst x row} {

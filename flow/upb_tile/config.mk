@@ -22,8 +22,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export CORE_UTILIZATION = 64
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 0
-export REGFILE_UTILIZATION = 70
-export PIPE_STRIP = 8
+# The add pipe has about half the multiply pipe's cells, so its strip is narrower and the file
+# gains the difference.
+export REGFILE_UTILIZATION = 64
+export MUL_STRIP = 8
+export ADD_STRIP = 5
 export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_floorplan.tcl
 export PDN_TCL = $(UPB_SCRIPTS)/tile_pdn.tcl
