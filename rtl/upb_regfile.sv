@@ -139,7 +139,7 @@ module upb_regfile (
 
   // ENTRIES
   // An entry has no reset: with every write select low its gate opens in reset and loads zero.
-  logic [31:0] entry [ENTRIES];
+  logic [ENTRIES-1:0][31:0] entry;  // packed, so that each entry is a plain register and no memory
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        mul_write;

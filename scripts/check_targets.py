@@ -23,7 +23,7 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cts)", re.I)
 DELAY_CELL = re.compile(r"^HB\d")
-ENTRY_FLOP = re.compile(r"^u_regfile/entry\[\d+\]\[\d+\]")
+ENTRY_FLOP = re.compile(r"^u_regfile/entry\[\d+\]")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|ASYNC)")
 
 # Buffers that placement and repair add carry generated names (rebuffer12, split3) rather than a

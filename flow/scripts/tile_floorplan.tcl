@@ -111,7 +111,10 @@ proc fix {inst x row} {
 set fixed 0
 foreach inst $members {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_regfile/entry\[(\d+)\]\[(\d+)\]} $name -> entry bit]} {
+  if {[regexp {^u_regfile/entry\[(\d+)\]} $name -> index]} {
+    # The file's entries are one packed register, 32 bits an entry.
+    set entry [expr {$index / 32}]
+    set bit [expr {$index % 32}]
     fix $inst [expr {$block_x0 + ($entry % 4) * $pitch}] [expr {$bit * $rows / 32 + $entry / 4}]
   } elseif {[regexp {^u_regfile/(mul_a|mul_b|add_a|add_b|read_data)\[(\d+)\]} $name -> port bit]} {
     set x [expr {[string match mul_* $port] ? $x0 : $x1 - [[$inst getMaster] getWidth]}]
