@@ -23,12 +23,18 @@ upb_tile_FLOORPLAN := flow/scripts/tile_outline.tcl flow/scripts/tile_floorplan.
 upb_tile_PLACE := flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl
 upb_top_FLOORPLAN := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl \
 	flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl
+upb_tile_CTS := flow/scripts/post_cts.tcl
+upb_tile_ROUTE := flow/scripts/route_eco.tcl
+upb_top_ROUTE := flow/scripts/route_eco.tcl
+upb_top_CTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/sram_clocks.tcl \
+	flow/scripts/clock_balance.tcl \
+	flow/scripts/post_cts.tcl
 upb_top_PLACE := flow/scripts/top_geometry.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
 
 # TILE VIEWS
 # The top reads the tile as a hardened block. Its views are written from VIEWS_STAGE, one corner
-# a session.
-VIEWS_STAGE ?= 3_place
+# a session, with the extracted parasitics once the tile is routed.
+VIEWS_STAGE ?= 6_final
 TILE_VIEWS := build/upb_tile/views
 TILE_LEF := $(TILE_VIEWS)/upb_tile.lef
 TILE_SLOW_LIB := $(TILE_VIEWS)/upb_tile_slow.lib
@@ -60,10 +66,22 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE)
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
 	$$(call stock_flow,$(1),do-cts)
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
-	$$(call stock_flow,$(1),do-route)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_CTS)
 
-$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/scripts/write_def.tcl
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$(call stock_flow,$(1),do-5_1_grt)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE)
+	$$(call stock_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The final report writes 6_final.odb, .def, .v and .spef.
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call stock_flow,$(1),do-finish)
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call stock_flow,$(1),do-gds)
+
+$$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/5_1_grt.def: $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/scripts/write_def.tcl
 	ODB_FILE=$$< DEF_FILE=$$@ $$(call pnr_script,flow/scripts/write_def.tcl) > $$(@:.def=.def.log) 2>&1
 
 $(1)-timing: $$($(1)_RESULTS)/3_place.odb
@@ -74,8 +92,10 @@ $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-timing
+$(1)-final: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-timing
 endef
 
 $(eval $(call level_rules,upb_tile,,))
@@ -86,6 +106,7 @@ $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typical; do \
 	  VIEWS_CORNER=$$corner VIEWS_ODB=$< VIEWS_DIR=$(TILE_VIEWS) VIEWS_SDC=constraints/upb_tile.func.sdc \
+	    VIEWS_SPEF=$(if $(filter 6_final,$(VIEWS_STAGE)),$(upb_tile_RESULTS)/6_final.spef) \
 	    $(call pnr_script,flow/scripts/write_views.tcl) > $(TILE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 

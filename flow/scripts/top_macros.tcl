@@ -12,7 +12,7 @@ namespace eval geometry {
 
   proc fix_at {inst place} {
     lassign $place x y orientation
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
   }
 
@@ -73,6 +73,21 @@ namespace eval geometry {
   for {set pair 0} {$pair < 4} {incr pair} {
     set x0 [expr {[lindex [store_place [expr {2 * $pair + 1}]] 0] + $store_width}]
     clear_rows $x0 $store_y [expr {$x0 + $pair_gap}] [expr {$store_y + $store_height}]
+  }
+
+  # OVER THE TILES
+  # The top routes over a tile on M7 only. The tile's abstract keeps its real shapes near the edge,
+  # so that its pins can be reached, and the rest of M1 to M6 over it is blocked here.
+  set ring 0.5
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "upb_tile"} continue
+    set box [$inst getBBox]
+    set margin [expr {round($ring * $dbu)}]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+    }
   }
 
   # KEEP-OUT

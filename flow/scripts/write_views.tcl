@@ -13,15 +13,26 @@ read_db $::env(VIEWS_ODB)
 
 # The views go without the input driver, which the top's own cells stand for.
 set ::abstract_views 1
+set built [regexp {^[4-6]_} [file tail $::env(VIEWS_ODB)]]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEWS_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-if {[regexp {^[4-6]_} [file tail $::env(VIEWS_ODB)]]} {
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {$built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name upb_tile_$corner $::env(VIEWS_DIR)/upb_tile_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/upb_tile.lef
+  # Closed over the whole die, the layers would also cover the edge pins, which the top's router
+  # then cannot reach. The real shapes stay, unbloated, within half a micron of the edge, and the
+  # top blocks M1 to M6 over the rest of the tile itself.
+  write_abstract_lef -bloat_factor 0 -edge_detail 0.5 $::env(VIEWS_DIR)/upb_tile.lef
 }

@@ -46,6 +46,21 @@ export SCAN_CHAINS = core_clk:0 core_clk:1
 export SCAN_PIN_EDGE = north
 export SCAN_GROUPS = regfile
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# Port registers must stay within 30 ps of the mean arrival, and clock pins within 60 ps of slew.
+export CTS_ARGS = -max_skew 30 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UPB_SCRIPTS)/post_cts.tcl
+export UPB_FLOW_SDC = $(UPB_CONSTRAINTS)/upb_tile.flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
+export ECO_HOLD_MARGIN = 10
+
+# FINISHING
+# The netlist mixes three threshold flavours, and the platform merges only the first one's layouts.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

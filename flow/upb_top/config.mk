@@ -53,6 +53,23 @@ export SCAN_PIN_EDGE = south
 # The reset synchronizers stay plain flops, so that no chain passes through a synchronizer.
 export SCAN_EXCLUDE = *reset_sync/u_sync/*
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+export CTS_ARGS = -max_skew 30 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(UPB_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(UPB_SCRIPTS)/top_post_cts.tcl
+export UPB_FLOW_SDC = $(UPB_CONSTRAINTS)/upb_top.flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
+export ECO_HOLD_MARGIN = 10
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(UPB_SCRIPTS)/layer_rc.tcl
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(UPB_ROOT)/build/upb_tile/results/asap7/upb_tile/base/6_final.gds
+# The SRAMs have an abstract and no layout.
+export GDS_ALLOW_EMPTY = fakeram.*

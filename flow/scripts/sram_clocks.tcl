@@ -1,0 +1,100 @@
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
+# registers that they talk to. Their clock pins are taken off before the tree is built and hung
+# afterwards on the ungated net of the register tree that passes nearest.
+set block [ord::get_db_block]
+
+proc sram_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeram_* [[$inst getMaster] getName]]} { lappend pins [$inst findITerm clk] }
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock port that a net comes from through buffers and inverters alone, or nothing if a gate
+# stands between them.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+
+if {$sram_clocks eq "detach"} {
+  set ::sram_clock_ports {}
+  foreach iterm [sram_clock_pins $block] {
+    set port [clock_port [$iterm getNet]]
+    if {$port eq ""} { utl::error FLW 910 "[[$iterm getInst] getName] is not clocked from a port through buffers." }
+    dict set ::sram_clock_ports [[$iterm getInst] getName] $port
+    $iterm disconnect
+  }
+  utl::info FLW 911 "[dict size $::sram_clock_ports] SRAM clock pins taken off their clock nets."
+} else {
+  # UNGATED TREE
+  # Every net that a clock port reaches through buffers and inverters alone, with its pins' places.
+  # The nearest pin decides, so a trunk stands in where only gated leaves are near.
+  set nets {}
+  foreach port [lsort -unique [dict values $::sram_clock_ports]] {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $nets [$net getName]]} continue
+      set places {}
+      foreach pin [$net getITerms] {
+        lappend places [pin_place $pin]
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend queue $out }
+        }
+      }
+      dict set nets [$net getName] [list $net $port $places]
+    }
+  }
+
+
+  foreach iterm [sram_clock_pins $block] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $::sram_clock_ports $name]} { utl::error FLW 912 "No clock port was recorded for $name." }
+    set want [dict get $::sram_clock_ports $name]
+    lassign [pin_place $iterm] x y
+    set best ""
+    foreach {name_of_net entry} $nets {
+      lassign $entry net port places
+      if {$port ne $want} continue
+      foreach place $places {
+        lassign $place lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} { utl::error FLW 913 "No ungated net of $want was found for $name." }
+    $iterm connect $best
+    utl::info FLW 914 [format "%s hangs on %s, %.1f um from its nearest pin." $name [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}

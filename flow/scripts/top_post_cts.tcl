@@ -1,0 +1,4 @@
+set sram_clocks attach
+source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] post_cts.tcl]

@@ -1,0 +1,2 @@
+set sram_clocks detach
+source [file join [file dirname [info script]] sram_clocks.tcl]
