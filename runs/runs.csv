@@ -15,3 +15,8 @@ tile_place_10,c33a349,upb_tile,place,-47.5,-57.1,,,,,
 tile_place_11,08fc9cf,upb_tile,place,25.6,0.0,-4.6,,,2448,17144
 top_place_4,08fc9cf,upb_top,place,-279.4,-64781.4,-2.3,,,12667,87510
 top_place_5,worktree,upb_top,place,-326.2,-65400.0,,,,,
+tile_grt_1,worktree,upb_tile,global route,-0.6,,,137 edges,,,
+tile_grt_2,worktree,upb_tile,global route,-4.5,,,111 edges,,,
+tile_grt_3,worktree,upb_tile,global route,11.5,,,34 edges,,,
+tile_route_1,worktree,upb_tile,sign-off,10.9,,-0.3,21 edges,0,2537.2,
+tile_route_2,848304e,upb_tile,sign-off,8.3,0.0,4.0,17 edges,0,2603.6,
