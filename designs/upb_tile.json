@@ -50,7 +50,8 @@
       "+test=reset +seed=4",
       "+test=reset +seed=8",
       "+test=special +seed=5",
-      "+test=wide +seed=9"
+      "+test=wide +seed=9",
+      "+test=congested +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=late_enable",
-      "+test=workload"
+      "+test=workload",
+      "+test=special"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,7 +54,8 @@ Rules for the neighbours:
 * The tree builder's reset must be asserted together with core_rst_n, and its credit counters
   must be out of reset no later than the cycle in which core_rst_n rises. The first credit is
   pulsed no earlier than 8 core_clk cycles after core_rst_n rises, and the eight initial
-  credits of each stream come in eight consecutive cycles.
+  credits of each stream come in eight consecutive cycles. In test mode the reset bypasses the
+  three-stage synchronizer, so the first credit can come 5 cycles after core_rst_n rises.
 * The result receiver must discard a partial packet (fewer than three beats, no rs_tlast)
   whenever core_rst_n is asserted. After the reset the next beat is always a header beat.
 

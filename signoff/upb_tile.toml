@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+[[coverage.exclude]]
+module = "upb_lsu"
+text = ["assign tail_slot = queue_fill[QUEUE_DEPTH-1]"]
+reason = "the request queue never holds four requests, because ld_valid and st_valid come from the one request field of a microword and never rise together, and can_issue holds issue once three requests wait"

@@ -48,3 +48,8 @@ reason = "chains 6 and 7 are stitched after global placement; their scan_out is 
 [[mutants.keep]]
 module = "upb_tile"
 reason = "a hardened block with its own testbench and mutant run, which judge every module inside it"
+
+[[coverage.exclude]]
+module = "upb_lsu"
+text = ["assign tail_slot = queue_fill[QUEUE_DEPTH-1]"]
+reason = "the request queue never holds four requests, because ld_valid and st_valid come from the one request field of a microword and never rise together, and can_issue holds issue once three requests wait"

@@ -67,6 +67,7 @@ module upb_tile_tb;
   string test_name;
   int seed;
   bit memory_delays;
+  bit congestion;                           // bursts of busy targets and late credits
   bit random_acks;
   bit special_values;
   bit wide_values;                         // node magnitudes over the whole exponent range
@@ -267,6 +268,9 @@ module upb_tile_tb;
   int last_write_response;
   int responses;
   int prompt_responses;
+  int busy_until;
+  int busy_cycles;
+  int credit_starved;
 
   // NODE IN FLIGHT AND PACKER STATE
   bit in_flight;
@@ -298,6 +302,7 @@ module upb_tile_tb;
       tag_busy[t] = 1'b0;
     credits = XBAR_DEPTH;
     next_take = 0;
+    busy_until = 0;
     writes_outstanding = 0;
     last_write_response = -10;
   endtask
@@ -394,6 +399,9 @@ module upb_tile_tb;
     credit_cycle = cycle + 1;
     if (memory_delays && below(4) == 0)
       credit_cycle += 1 + below(8);
+    // The port puts no bound on a credit's delay, so congestion holds some past the response.
+    if (congestion && below(4) == 0)
+      credit_cycle += 10 + below(30);
     while (wheel_credit[credit_cycle % WHEEL])
       credit_cycle++;
     wheel_credit[credit_cycle % WHEEL] = 1'b1;
@@ -533,9 +541,18 @@ module upb_tile_tb;
       credits++;
 
     // crossbar take for the next cycle
+    // Under congestion other requesters hold the target for 10 to 60 cycles at a time, so the
+    // tile runs out of credits and its own request queue fills.
     if (requests.size() > XBAR_DEPTH)
       fail("request queue overflow");
-    if (requests.size() > 0 && now + 1 >= next_take && !(memory_delays && below(3) == 0))
+    if (congestion && now >= busy_until && below(40) == 0)
+      busy_until = now + 10 + below(51);
+    if (now < busy_until)
+      busy_cycles++;
+    if (credits == 0 && requests.size() == XBAR_DEPTH)
+      credit_starved++;
+    if (requests.size() > 0 && now + 1 >= next_take && now + 1 >= busy_until &&
+        !(memory_delays && below(3) == 0))
       take_request(now + 1);
 
     mem_rsp_valid <= wheel_valid[(now + 1) % WHEEL];
@@ -663,6 +680,17 @@ module upb_tile_tb;
       end
     end
 
+    // scale() and the radius with every class of root size and 1/theta
+    if (special_values) begin
+      logic [31:0] sizes [8];
+      sizes = '{32'h7FC0_0000, 32'h7F80_0001, 32'h7F80_0000, 32'hFF80_0000, 32'h0000_0000,
+                32'h8000_0000, 32'h0040_0000, 32'h0080_0000};
+      for (int i = 0; i < 8; i++) begin
+        jobs[i].root_size = sizes[i];
+        jobs[i].inv_theta = i < 4 ? jobs[i].inv_theta : sizes[7 - i];
+      end
+    end
+
     // after a reset the next node comes as early as the tile takes it
     for (int i = 1; i < jobs.size(); i++)
       if (jobs[i - 1].reset_after >= 0 && below(2) == 0) begin
@@ -684,7 +712,8 @@ module upb_tile_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    memory_delays = test_name == "delays";
+    congestion = test_name == "congested";
+    memory_delays = test_name == "delays" || congestion;
     random_acks = test_name != "workload";
     special_values = test_name == "special";
     wide_values = test_name == "wide";
@@ -702,6 +731,8 @@ module upb_tile_tb;
     resets = 0;
     responses = 0;
     prompt_responses = 0;
+    busy_cycles = 0;
+    credit_starved = 0;
     bound_cycles = '{0, 0};
     idle_since = 0;
     clear_memory_model();
@@ -734,6 +765,13 @@ module upb_tile_tb;
 
     $display("test %s seed %0d: %0d nodes retired, %0d cut by resets, %0d of %0d responses after %0d cycles",
              test_name, seed, completed, resets, prompt_responses, responses, RESPONSE_LATENCY);
+    if (congestion) begin
+      $display("crossbar busy in %0d cycles, tile out of credits with its requests waiting in %0d",
+               busy_cycles, credit_starved);
+      if (credit_starved < 100)
+        fail($sformatf("congestion held the tile without credits in only %0d cycles",
+                       credit_starved));
+    end
     if (test_name == "workload") begin
       $display("eight-child nodes retire within %0d cycles, full leaves within %0d",
                bound_cycles[0], bound_cycles[1]);

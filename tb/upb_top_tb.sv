@@ -11,6 +11,7 @@ module upb_top_tb;
   localparam int QUEUE_DEPTH = 8;
   localparam int CORE_RESET_SETTLE = 7;     // synchronizer, reset tree and unit flops
   localparam int CFG_RESET_SETTLE = 7;
+  localparam int TEST_RESET_SETTLE = 4;     // reset tree and unit flops, no synchronizer
   localparam int ERROR_BITS = 6;
 
   // PLAN STEPS
@@ -668,7 +669,9 @@ module upb_top_tb;
         first_nd_credit <= core_run_cycles;
       if (pt_credit && first_pt_credit < 0)
         first_pt_credit <= core_run_cycles;
-      if ((nd_credit || pt_credit) && core_run_cycles < 8)
+      // The eight-cycle rule is for functional mode. Test mode takes the synchronizer's
+      // stages out of the reset path, so everything after the release moves that much earlier.
+      if ((nd_credit || pt_credit) && core_run_cycles < (test_mode ? 8 - SYNC_STAGES : 8))
         fail($sformatf("credit %0d cycles after core_rst_n rose", core_run_cycles));
       // eight initial credits in eight consecutive cycles
       if (first_nd_credit >= 0 && core_run_cycles < first_nd_credit + 8 && !nd_credit)
@@ -1067,6 +1070,18 @@ module upb_top_tb;
     reg_write(REG_ROOT_SIZE, 32'hAABB_CCDD, 4'b0101);
     reg_expect(REG_ROOT_SIZE, 32'h3FBB_00DD);
     reg_write(REG_ROOT_SIZE, FP_ONE);
+    reg_write(REG_TILE_MASK, 32'd0, 4'b1101);
+    reg_expect(REG_TILE_MASK, 32'((64'd1 << TILES) - 1) & 32'hFFFF_FF00);
+    reg_write(REG_TILE_MASK, 32'hFFFF_FFFF);
+    reg_expect(REG_TILE_MASK, 32'((64'd1 << TILES) - 1));
+
+    // CTRL and IRQ_ENABLE hold their bits in byte 0, so a write without it changes nothing
+    reg_write(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_CTRL, 32'd0);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_IRQ_ENABLE, 32'd0);
+    core_wait(8);
+    reg_expect(REG_STATUS, 32'd1, 32'h3);
 
     // write and read offered together: the write goes first
     @(posedge cfg_clk);
@@ -1104,6 +1119,8 @@ module upb_top_tb;
       fail("irq low after root_done with its enable set");
     reg_expect(REG_RESULTS, 32'(nodes_done));
     reg_expect(REG_PARTICLES, 32'(particles_total));
+    reg_write(REG_ERRORS, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_ERRORS, 32'h20);
     reg_write(REG_ERRORS, 32'h1F);
     reg_expect(REG_ERRORS, 32'h20);
     reg_write(REG_ERRORS, 32'h20);
@@ -1463,6 +1480,110 @@ module upb_top_tb;
     start_tree(2, 40, 1'b0, 30);
     drain();
     check_idle();
+
+    // In test mode the reset pin reaches the reset tree without the synchronizer. A result
+    // beat is held on rs_* by a stall, and must fall within the tree's stages.
+    new_session();
+    ready_percent = 100;
+    start_trees(60, 3, 30);
+    stall_until = core_cycle + 100000;
+    for (int k = 0; !(rs_tvalid && !rs_tready); k++) begin
+      if (k > 20000) begin
+        fail("no result beat to hold in test mode");
+        break;
+      end
+      @(posedge core_clk);
+    end
+    drive_point();
+    test_mode = 1'b1;
+    core_reset_begin();
+    for (int c = 1; c <= RESET_MIN_CYCLES; c++) begin
+      @(posedge core_clk);
+      if (c == 1 && rs_tvalid !== 1'b1)
+        fail("result beat not held at the reset in test mode");
+      if (c >= TEST_RESET_SETTLE && (nd_credit || pt_credit || nd_rel_valid || rs_tvalid))
+        fail($sformatf("core port active %0d cycles into a core reset in test mode", c));
+    end
+    drive_point();
+    core_rst_n = 1'b1;
+    new_session();
+    start_tree(2, 40, 1'b0, 30);
+    drain();
+    check_idle();
+    test_mode = 1'b0;
+  endtask
+
+  // SPECIAL VALUES
+  function automatic logic [31:0] special_value();
+    logic sign;
+    sign = 1'($urandom);
+    case ($urandom_range(0, 8))
+      0: return {sign, 31'd0};
+      1: return {sign, 8'hFF, 23'd0};
+      2: return {sign, 8'hFF, 23'($urandom) | 23'd1};
+      3: return {sign, 8'h00, 23'($urandom) | 23'd1};
+      4: return {sign, 8'($urandom_range(1, 6)), 23'($urandom)};
+      5: return {sign, 8'($urandom_range(248, 254)), 23'($urandom)};
+      6: return FP_NAN;
+      7: return {sign, 8'($urandom_range(120, 127)), 23'h7F_FFFF};
+      default: return {sign, 8'($urandom_range(1, 254)), 23'($urandom)};
+    endcase
+  endfunction
+
+  // A random tree in which 40% of the leaves carry one special field.
+  task automatic start_special_tree(input int depth, input int budget);
+    int root;
+    int particle;
+    int field;
+    root = tree_new(depth, budget, 1'b0, 35);
+    for (int n = root; n < node_total; n++) begin
+      if (node_leaf[n] && $urandom_range(0, 99) < 40) begin
+        particle = $urandom_range(0, node_count[n] - 1);
+        field = $urandom_range(0, 3);
+        node_particle[n][particle][32 * field +: 32] = special_value();
+      end
+    end
+    plan_tree(root, 30, -1);
+  endtask
+
+  // A single leaf with the given masses at coordinates x.
+  task automatic start_leaf(input logic [31:0] masses [$], input logic [31:0] x);
+    int leaf;
+    leaf = tree_new(0, 1, 1'b0, 0);
+    node_count[leaf] = masses.size();
+    foreach (masses[k])
+      node_particle[leaf][k] = particle_pack(x, random_coordinate(), random_coordinate(),
+                                             masses[k]);
+    plan_tree(leaf, 0, -1);
+  endtask
+
+  // Each configuration holds from one idle to the next, so it changes only after a drain.
+  task automatic test_special();
+    logic [31:0] thetas [5];
+    logic [31:0] sizes [5];
+    thetas = '{random_scalar(), random_scalar(), 32'h7F80_0000, 32'h0000_0000, random_scalar()};
+    sizes = '{32'h7FC0_0000, 32'h7F80_0000, 32'hFF80_0000, 32'h0040_0000, random_scalar()};
+    window = ENTRIES;
+    ready_percent = 90;
+    send_gap_percent = 10;
+    for (int config_index = 0; config_index < 5; config_index++) begin
+      new_session();
+      enable_engine(thetas[config_index], sizes[config_index]);
+      for (int tree = 0; tree < 3; tree++)
+        start_special_tree(2, 30);
+      drain();
+      check_idle();
+    end
+
+    // a mass sum that rounds up to a power of two, zero total mass, overflowing sums and
+    // products, and an infinite first addend
+    new_session();
+    start_leaf('{32'h3F7F_FFFF, 32'h3300_0000}, random_coordinate());
+    start_leaf('{32'h0000_0000, 32'h8000_0000, 32'h0000_0001}, random_coordinate());
+    start_leaf('{32'h7F00_0000, 32'h7F00_0000}, 32'h7F00_0000);
+    start_leaf('{32'h7F80_0000, FP_ONE, 32'h4000_0000}, random_coordinate());
+    drain();
+    check_idle();
   endtask
 
   // Descriptors and particles sent with enable 0 are taken and wait; enable then starts them.
@@ -1603,6 +1724,7 @@ module upb_top_tb;
       "errors": test_errors();
       "resets": test_resets();
       "late_enable": test_late_enable();
+      "special": test_special();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
