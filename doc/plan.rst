@@ -69,7 +69,15 @@ Clocking
   paths between the register view and the core copy are ordinary synchronous paths. A core
   path into a cfg_clk flop has one core period, and a cfg path into a core flop has one core
   period as well.
-* Tiles see core_clk only. The top's tree is balanced against the tiles' insertion delay.
+* Tiles see core_clk only. The top's tree is balanced against the tiles' insertion delay: the
+  tiles' clock pins get the clock about 300 ps before the top's registers (about 620 ps at the
+  slow corner), which is what the tiles' own trees take.
+* The SRAMs' clock pins are taken off before the tree is built and hung afterwards on the
+  nearest ungated net of the register tree, so that they are clocked with the registers that
+  drive and capture them rather than on a tree of their own.
+* The cfg_clk tree, with under 200 registers, is short. Buffers at its root delay it until its
+  mean arrival at the slow corner is within 20 ps of core_clk's, because the two clocks are
+  timed together and a gap would cost hold buffers on every path between them.
 * Each tile has one clock gate at its datapath root, open from dispatch to the accepted
   retire and during reset, and closed in any cycle in which the sequencer stalls, so that a
   stall freezes issue and both pipes together. The port registers, the load/store unit and
@@ -237,17 +245,24 @@ The floorplan follows the data flow from west to east.
 * Routing: tiles use M1 to M6 for signals. The top uses up to M7, over the tiles on M7 only.
   M8 and M9 carry only power.
 
-As placed (runs tile_place_11 and top_place_4), the tile is 42.6 x 85.3 um at 64% starting
-utilization, from 64% of the scan netlist's cell area with the height twice the width. The
-register file's fence is 26.3 x 53.5 um in the middle of the tile, with each operand bit in
-its own horizontal slice: the bit's 24 entries in the middle, the multiply operand flops on
-the west edge and the add and port 5 flops on the east edge. The pipes are fenced in 8 um
-strips on either side and the iterative unit south-east of the file. The longest read net was
-25.5 um (half-perimeter) in tile_place_9 and is 36.8 um in tile_place_11, where one read-address
-decode spans all 32 slices. The top is 366.8 x 271.1 um (1.35:1), with a west strip of
-61.4 um, a band of 100 um, tiles in two rows of six with 10 um channels and tile 11 moved
-south to y = 144.2 um below the keep-out. The tracks over each macro column are counted at
-the first global route.
+As routed (run tile_route_2), the tile is 42.6 x 85.3 um at 64% starting utilization, from
+64% of the scan netlist's cell area with the height twice the width. The register file's fence
+is 29.5 x 51.8 um in the middle of the tile, filled to 64%, with each operand bit in its own
+horizontal slice: the bit's 24 entries in four columns ten sites apart in the middle, the
+multiply operand flops on the west edge and the add and port 5 flops on the east edge. The
+multiply pipe is fenced in an 8 um strip to the west and the add pipe, with about half the
+cells, in a 5 um strip to the east. The iterative unit is fenced south-east of the file and
+the sequencer takes the south-west corner. The longest read net is 23.0 um (half-perimeter at
+placement), because each scan chain takes the file's flops as one run that enters and leaves
+the fence at one edge. Global routing leaves about 20 gcell edges one track over, along the
+entry columns, and detailed routing clears them.
+
+The top is 366.8 x 300.8 um (1.22:1), with a west strip of 61.4 um, a band of 130 um, tiles in
+two rows of six with 10 um channels and tile 11 moved south below the keep-out. The band was
+100 um at first: global routing then overflowed by 28,000 tracks around the crossbar at the
+band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are blocked over the
+tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
+shapes so that the edge pins can be reached.
 
 Power grid
 ----------

@@ -27,7 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # FLOORPLAN
 export TILE_CHANNEL = 10
 export MACRO_CHANNEL = 14
-export BAND_HEIGHT = 100
+export BAND_HEIGHT = 130
 export KEEP_OUT = 40
 export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_floorplan.tcl
