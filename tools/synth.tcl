@@ -53,7 +53,8 @@ read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc
 # cheaper here than by default, and the share check below holds it to its limit.
 set_layout_estimate -figures {aim 0.9 leak_price 0.02}
 
-synthesize -effort high
+# The stages guide eqcheck and leave the netlist as it is.
+synthesize -effort high -stages $out/stages
 
 # RESULTS
 write_netlist -flat -paths $out/$level.v
