@@ -1,23 +1,37 @@
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include tools/eqcheck.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 CHECK_NETLISTS := build/checks/netlists
 
-.PHONY: test function unit-tests schedule-check early flow-slack reset-check scan-check target-check
+.PHONY: test signoff layouts function unit-tests schedule-check early flow-slack reset-check scan-check \
+	target-check bumps-check flat-timing
 
 # CI
-# The README's test command. Everything it needs is rebuilt from the checkout.
-test: function unit-tests schedule-check reset-check upb_tile-place upb_tile-views upb_top-place \
-	flow-check early flow-slack scan-check target-check
+# The README's test command. Everything it needs is rebuilt from the checkout: both levels go
+# through detailed routing to their GDS.
+test: function unit-tests schedule-check reset-check layouts flow-check early flow-slack scan-check \
+	target-check bumps-check equiv flat-timing
+
+# Both levels to their GDS, and the tile's views for the top.
+layouts: upb_tile-final upb_tile-views upb_top-final
 
 # FUNCTION
 function:
-	$(SIGNOFF) run signoff/upb_tile.toml --only lock,design,bench,mutants,goals --out $(CI_OUT)/upb_tile
-	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,mutants,goals --out $(CI_OUT)/upb_top
+	$(SIGNOFF) run signoff/upb_tile.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_tile
+	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_top
+
+# SIGN-OFF
+# Every level from the checkout to its GDS, the whole sign-off of each, one at a time, and the
+# own checks. Sign-off's verdict is its last line; a FAIL stops the target.
+signoff: layouts
+	$(SIGNOFF) run signoff/upb_tile.toml --out build/signoff/upb_tile
+	$(SIGNOFF) run signoff/upb_top.toml -j 4 --out build/signoff/upb_top
+	$(MAKE) reset-check flow-check early flow-slack scan-check target-check bumps-check equiv flat-timing
 
 # UNIT TESTS
 unit-tests:
@@ -43,26 +57,51 @@ reset-check: $(upb_tile_NETLIST) $(upb_top_NETLIST)
 	python3 tests/reset/run_reset.py upb_tile --netlist $(upb_tile_NETLIST)
 	python3 tests/reset/run_reset.py upb_top --netlist $(upb_top_NETLIST) --netlist $(upb_tile_NETLIST)
 
-$(CHECK_NETLISTS)/upb_tile_3_place.v: $(upb_tile_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+# The routed netlists, scan chains and hold buffers in.
+$(CHECK_NETLISTS)/upb_tile_6_final.v: $(upb_tile_RESULTS)/6_final.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call write_placed_netlist,$<,$@)
 
-$(CHECK_NETLISTS)/upb_top_3_place.v: $(upb_top_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+$(CHECK_NETLISTS)/upb_top_6_final.v: $(upb_top_RESULTS)/6_final.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call write_placed_netlist,$<,$@)
 
-scan-check: $(CHECK_NETLISTS)/upb_tile_3_place.v $(CHECK_NETLISTS)/upb_top_3_place.v
-	python3 tests/scan/run_scan.py upb_tile --netlist $(CHECK_NETLISTS)/upb_tile_3_place.v
-	python3 tests/scan/run_scan.py upb_top --netlist $(CHECK_NETLISTS)/upb_top_3_place.v \
-	  --netlist $(CHECK_NETLISTS)/upb_tile_3_place.v
+scan-check: $(CHECK_NETLISTS)/upb_tile_6_final.v $(CHECK_NETLISTS)/upb_top_6_final.v
+	python3 tests/scan/run_scan.py upb_tile --netlist $(CHECK_NETLISTS)/upb_tile_6_final.v
+	python3 tests/scan/run_scan.py upb_top --netlist $(CHECK_NETLISTS)/upb_top_6_final.v \
+	  --netlist $(CHECK_NETLISTS)/upb_tile_6_final.v
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
-# A check whose miss is listed in signoff/pending runs through pending_gate.py.
-target-check: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
-	python3 scripts/check_targets.py --level upb_tile slvt $(upb_tile_RESULTS)/3_place.def
-	python3 scripts/check_targets.py --level upb_top slvt $(upb_top_RESULTS)/3_place.def
+# On the routed DEFs. A check whose miss is listed in signoff/pending runs through pending_gate.py.
+target-check: $(upb_tile_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.odb
+	python3 scripts/check_targets.py --level upb_tile slvt $(upb_tile_RESULTS)/6_final.def
+	python3 scripts/check_targets.py --level upb_top slvt $(upb_top_RESULTS)/6_final.def
+	python3 scripts/check_targets.py --level upb_tile hold $(upb_tile_RESULTS)/6_final.def
 	python3 scripts/pending_gate.py signoff/pending target_upb_tile_regfile -- \
-	  python3 scripts/check_targets.py --level upb_tile regfile $(upb_tile_RESULTS)/3_place.def
+	  python3 scripts/check_targets.py --level upb_tile regfile $(upb_tile_RESULTS)/6_final.def
+	python3 tests/tracks/run_tracks.py --out build/tracks/test
+	python3 scripts/check_tracks.py $(upb_top_RESULTS)/6_final.def
+
+# The bump block of the top's configuration must match the routed top's straps.
+bumps-check: $(upb_top_RESULTS)/6_final.odb
+	python3 scripts/bumps.py $(upb_top_RESULTS)/6_final.def --check signoff/upb_top.toml
+
+# FLAT TIMING
+# The routed top with every tile's routed netlist and parasitics in place, one corner a session.
+FLAT_DIR := build/flat
+TILES := $(shell sed -n 's/.*localparam int TILES = \([0-9]*\);.*/\1/p' rtl/upb_pkg.sv)
+
+flat-timing: $(upb_top_RESULTS)/6_final.odb $(upb_tile_RESULTS)/6_final.odb flow/scripts/flat_timing.tcl \
+		constraints/upb_top.func.sdc scripts/check_flat.py
+	mkdir -p $(FLAT_DIR)
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TOP=upb_top FLAT_SDC=constraints/upb_top.func.sdc \
+	    FLAT_NETLIST=$(upb_top_RESULTS)/6_final.v FLAT_SPEF=$(upb_top_RESULTS)/6_final.spef \
+	    FLAT_BLOCK=upb_tile FLAT_BLOCK_NETLIST=$(upb_tile_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(upb_tile_RESULTS)/6_final.spef \
+	    $(call pnr_script,flow/scripts/flat_timing.tcl) > $(FLAT_DIR)/upb_top_$$corner.log 2>&1; \
+	done
+	python3 scripts/check_flat.py --pending signoff/pending --copies $(TILES) upb_top \
+	  $(FLAT_DIR)/upb_top_slow.log $(FLAT_DIR)/upb_top_fast.log
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
@@ -73,8 +112,8 @@ flow-slack: $(upb_tile_RESULTS)/3_place.odb $(upb_top_RESULTS)/3_place.odb
 	python3 scripts/check_flow.py --pending signoff/pending upb_tile:build/upb_tile upb_top:build/upb_top
 
 # PICTURES
-# The README's layout pictures, from the latest placed or routed DEF of each level.
-PICTURE_STAGE ?= 3_place
+# The README's layout pictures, from the routed DEF of each level.
+PICTURE_STAGE ?= 6_final
 pictures: $(upb_tile_RESULTS)/$(PICTURE_STAGE).def $(upb_top_RESULTS)/$(PICTURE_STAGE).def $(TILE_LEF)
 	mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(upb_tile_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=doc/img/upb_tile.png \

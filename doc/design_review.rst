@@ -83,19 +83,24 @@ make target of an own test.
      - high
      - A bit-sliced fence of about 32 x 32 um, port 5 captured at the file's edge, the
        iterative unit beside the file.
-     - scripts/check_targets.py regfile in CI: 25.5 um at tile_place_9, 36.8 um at
-       tile_place_11 (open, listed in signoff/pending)
+     - scripts/check_targets.py regfile in CI on the routed tile: 29.8 um routed (23.0 um
+       half-perimeter at placement) in tile_route_2, once each scan chain took the file's
+       flops as one run; 36.8 um in tile_place_11 came from a scan hop out of the fence
    * - DR-11
      - The band's M5/M6 straps reached M8 only through the channels, dropping about 30 mV.
      - high
      - M7 straps over the whole die tied to M6 and to the M8/M9 mesh.
-     - sign-off grid and ir at the top with bump-located sources (first full pass)
+     - sign-off grid and ir at the top, fed at the bump locations of scripts/bumps.py
+       (signoff/upb_top.toml, checked against the routed top by make bumps-check)
    * - DR-12
      - Over a 256x128 column only M6 ran east-west, and about 945 nets would cross 875 tracks.
      - medium
      - The 256x128 macros stand in the west strip, and the node store row leaves logic rows
        above and below.
-     - top global route with zero overflow; the floorplan note's track count (first full pass)
+     - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
+       in :doc:`plan` (run top_route_1: no net crosses a 256x128 macro, the fullest layer over
+       any column is at 34%). The top's global route still ends with about 1,200 tracks of
+       overflow, none of it over a macro column (open)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.

@@ -264,6 +264,38 @@ band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are bl
 tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
 shapes so that the edge pins can be reached.
 
+Routing tracks over the macro columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro column is the macro's placed footprint. The macros block M1 to M4, so nets cross a
+column east-west on M6 and north-south on M5 and M7, on the tracks that the supply straps
+leave. scripts/check_tracks.py counts, on the routed top of run top_route_1, the usable
+tracks and the nets whose wires cross a column's whole extent on each layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - M6 east-west, nets / usable tracks
+     - M5 north-south
+     - M7 north-south
+   * - node store, fullest of the ten
+     - 135 / 560 (macro 6)
+     - 111 / 327 (macro 7)
+     - 50 / 242 (macro 1)
+   * - node store, emptiest of the ten
+     - 34 / 560 (macro 4)
+     - 18 / 329 (macro 0)
+     - 3 / 224 (macro 9)
+   * - node table and particle buffer (four 256x128)
+     - 0 / 1121 to 1128
+     - 0 / 322 to 329
+     - 0 / 224
+
+No net crosses the four 256x128 macros in the west strip, and the fullest layer over any
+column uses 34% of its tracks. The node store row is crossed north-south as well as east-west,
+which the first floorplan did not foresee.
+
 Power grid
 ----------
 

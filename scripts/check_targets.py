@@ -258,7 +258,11 @@ def hold_share(level, path, macros, pattern, allow_none):
             continue
         cell_area = area(macros, master)
         total += cell_area
-        if fnmatch.fnmatchcase(name, pattern) or DELAY_CELL.match(master):
+        named = fnmatch.fnmatchcase(name, pattern)
+        if named and not REPAIR_MASTER.match(master):
+            raise CheckError(f"{name} of {path} is named like a hold buffer but is a {master}, so {pattern!r} "
+                             "matches design logic")
+        if named or DELAY_CELL.match(master):
             hold += cell_area
             count += 1
     if count == 0 and not allow_none:
@@ -390,7 +394,7 @@ def main():
                                                                           help="netlist or DEF")
     hold = commands.add_parser("hold", help="hold-buffer share of cell area")
     hold.add_argument("design", type=Path, help="DEF after the clock tree")
-    hold.add_argument("--pattern", default="hold*", help="names of the cells that hold repair adds")
+    hold.add_argument("--pattern", default="hold[0-9]*", help="names of the cells that hold repair adds")
     hold.add_argument("--allow-none", action="store_true", help="accept a layout without hold cells")
     commands.add_parser("regfile", help="register-file region and read nets").add_argument("design", type=Path,
                                                                                             help="placed DEF")
