@@ -108,7 +108,7 @@ early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/upb_tile.toml --early $(upb_tile_RESULTS)/3_place.def --out $(CI_OUT)/upb_tile_early
 	$(SIGNOFF) run signoff/upb_top.toml --early $(upb_top_RESULTS)/3_place.def --out $(CI_OUT)/upb_top_early
 
-flow-slack: $(upb_tile_RESULTS)/3_place.odb $(upb_top_RESULTS)/3_place.odb
+flow-slack: upb_tile-timing upb_top-timing
 	python3 scripts/check_flow.py --pending signoff/pending upb_tile:build/upb_tile upb_top:build/upb_top
 
 # PICTURES

@@ -1,19 +1,17 @@
 #!/usr/bin/env python3
 """Holds the flow's last placement to its timing and constraint health.
 
-Each argument is LEVEL:WORK_DIR. The check fails on negative setup slack at placement that
-signoff/pending does not list under flow_LEVEL_place_setup, on a constraint that matched
-nothing, on an unplaced or illegal instance reported by the placer, and on a missing or
-unreadable metrics file or log.
+Each argument is LEVEL:WORK_DIR. The check fails on negative setup slack at placement (from the
+timing report that make LEVEL-timing writes) that signoff/pending does not list under
+flow_LEVEL_place_setup, on a constraint that matched nothing, on an unplaced or illegal
+instance reported by the placer, and on a missing or unreadable report or log.
 """
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
 
-STAGE = "3_5_place_dp"
 UNMATCHED = re.compile(r"\[(WARNING|ERROR) STA-\d+\].*(not found|matched no|no such (pin|port|net|clock|instance))",
                        re.IGNORECASE)
 PLACEMENT = re.compile(r"\[ERROR (DPL|GPL|PPL|PDN)-\d+\]")
@@ -33,15 +31,16 @@ def pending_rows(path):
 def check_level(level, work, pending):
     failures = []
     base = work / "logs" / "asap7" / level / "base"
-    metrics_file = base / f"{STAGE}.json"
-    if not metrics_file.is_file():
-        return [f"{level}: no metrics at {metrics_file}"]
-    metrics = json.loads(metrics_file.read_text())
-    key = "detailedplace__timing__setup__ws"
-    if key not in metrics:
-        return [f"{level}: {metrics_file} has no {key}"]
-    setup = float(metrics[key])
-    tns = float(metrics.get("detailedplace__timing__setup__tns", 0.0))
+    report = work / "place_timing.txt"
+    if not report.is_file():
+        return [f"{level}: no placement timing report at {report}"]
+    text = report.read_text(errors="replace")
+    wns = re.search(r"^wns max (\S+)$", text, re.MULTILINE)
+    tns = re.search(r"^tns max (\S+)$", text, re.MULTILINE)
+    if not wns or not tns:
+        return [f"{level}: {report} gives no setup WNS and TNS"]
+    setup = float(wns.group(1))
+    tns = float(tns.group(1))
     row = f"flow_{level}_place_setup"
     print(f"FIGURE {level}.place_setup_ws_ps {setup:.1f}")
     print(f"FIGURE {level}.place_setup_tns_ps {tns:.1f}")
