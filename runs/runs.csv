@@ -20,3 +20,10 @@ tile_grt_2,worktree,upb_tile,global route,-4.5,,,111 edges,,,
 tile_grt_3,worktree,upb_tile,global route,11.5,,,34 edges,,,
 tile_route_1,worktree,upb_tile,sign-off,10.9,,-0.3,21 edges,0,2537.2,
 tile_route_2,848304e,upb_tile,sign-off,8.3,0.0,4.0,17 edges,0,2603.6,
+top_place_6,worktree,upb_top,place,-558.5,-111063.6,,,,,
+top_place_7,worktree,upb_top,place,-590.8,-124199.8,,,,,
+top_place_8,worktree,upb_top,place,-461.9,-280374.8,,,,,
+top_place_9,worktree,upb_top,place,-266.8,-60345.8,-3.9,,,12569,86795
+top_place_10,worktree,upb_top,place,-294.1,-109042.4,,,,,
+top_place_11,worktree,upb_top,place,-237.3,-76790.9,-4.8,,,12619,87277
+top_place_12,worktree,upb_top,place,-154.9,-15998.0,,,,,
