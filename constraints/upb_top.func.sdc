@@ -66,6 +66,12 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 425 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
+# With scan_en held at 0 every scan flop takes its D input, and a scan input drives only the
+# SI pin at the head of its chain, so no path of this mode starts there. The scan outputs are
+# read only while shifting. Both are timed in mode shift (proof in the plan, Test).
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # RESETS
 # Both resets are asserted asynchronously and pass a synchronizer in their own domain. The pin
 # to the first stage is bounded to one period of its clock and has no hold check.

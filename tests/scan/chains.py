@@ -143,5 +143,61 @@ class Tracer:
             chains.append(chain)
         orphans = [name for name, (master, _) in module.instances.items()
                    if SCAN_FLOP.match(master) and name not in on_chain]
+        self.check_test_pins(module, nets, drivers)
         self.summaries[module_name] = (chains, orphans)
         return chains, orphans
+
+    def canonical(self, module, net):
+        for _ in range(1000):
+            if net not in module.aliases:
+                return net
+            net = module.aliases[net]
+        return net
+
+    def check_test_pins(self, module, nets, drivers):
+        """Functional mode leaves the scan inputs untimed, which holds only if each one reaches
+        nothing but chain heads (SI pins, or a block's scan inputs) and every scan flop's SE pin
+        comes from scan_en through buffers and pairs of inverters."""
+        loads = {}
+        for name, pins in nets.items():
+            master = module.instances[name][0]
+            block = self.modules.get(master)
+            for pin, net in pins.items():
+                output = block.direction.get(pin.split("[")[0]) == "output" if block else pin in CELL_OUTPUTS
+                if not output and net is not None:
+                    loads.setdefault(self.canonical(module, net), []).append((name, pin))
+        for port_bit in module.bits("scan_in"):
+            queue = [self.canonical(module, port_bit)]
+            heads = 0
+            while queue:
+                net = queue.pop()
+                for name, pin in loads.get(net, []):
+                    master = module.instances[name][0]
+                    block = self.modules.get(master)
+                    if BUFFER.match(master) and pin == "A":
+                        queue.append(self.canonical(module, nets[name].get("Y")))
+                    elif (SCAN_FLOP.match(master) and pin == "SI") or (block and pin.startswith("scan_in")):
+                        heads += 1
+                    else:
+                        raise NetlistError(f"{module.name}: {port_bit} reaches {name} ({master}) pin {pin}")
+            if heads != 1:
+                raise NetlistError(f"{module.name}: {port_bit} reaches {heads} chain heads")
+        for name, (master, _) in module.instances.items():
+            if not SCAN_FLOP.match(master):
+                continue
+            net = nets[name].get("SE")
+            inversions = 0
+            for _ in range(64):
+                instance, pin = self.source(module, drivers, net)
+                if instance is None:
+                    break
+                driver = module.instances[instance][0]
+                if INVERTER.match(driver):
+                    inversions += 1
+                elif not BUFFER.match(driver):
+                    pin = f"{instance} ({driver})"
+                    break
+                net = nets[instance].get("A")
+            if pin != "scan_en" or inversions % 2:
+                raise NetlistError(f"{module.name}: the SE pin of {name} comes from {pin} through {inversions} "
+                                   "inverters, not from scan_en")
