@@ -83,8 +83,9 @@ target-check: $(upb_tile_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.odb
 	python3 scripts/check_tracks.py $(upb_top_RESULTS)/6_final.def
 
 # The bump block of the top's configuration must match the routed top's straps.
+BUMP_ARGS := --columns 1
 bumps-check: $(upb_top_RESULTS)/6_final.odb
-	python3 scripts/bumps.py $(upb_top_RESULTS)/6_final.def --check signoff/upb_top.toml
+	python3 scripts/bumps.py $(upb_top_RESULTS)/6_final.def $(BUMP_ARGS) --check signoff/upb_top.toml
 
 # FLAT TIMING
 # The routed top with every tile's routed netlist and parasitics in place, one corner a session.

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Supply bump locations of the top as sign-off power sources.
 
-The bumps stand on a grid of PITCH um for each rail, VDD and VSS in a checkerboard, each centred on
-one of the rail's M9 straps. A bump feeds its strap over the pad's length, so it gives three source
+The bumps of each rail stand in columns on its M9 straps, every COLUMNS strap pitches (by default
+as many as make PITCH um), and PITCH um apart along a column, VDD and VSS taking turns along x and
+offset by half a pitch along y. A bump feeds its strap over the pad's length, so it gives three source
 points along the strap, at its centre and PAD/2 either side. Points that would leave the strap (the
 keep-out shortens some) are dropped with their bump.
 
-Usage: bumps.py TOP_DEF [--pitch UM] [--pad UM] [--check CONFIG]
+Usage: bumps.py TOP_DEF [--pitch UM] [--pad UM] [--columns N] [--check CONFIG]
 Prints the [power] sources block for signoff/upb_top.toml, or with --check compares it with the
 block that the configuration holds.
 """
@@ -47,6 +48,8 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--pitch", type=float, default=43.2)
     parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--columns", type=int, default=0,
+                        help="strap pitches between bump columns; default the pitch's")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--check", type=Path, help="compare with the block in this configuration")
     args = parser.parse_args()
@@ -65,7 +68,7 @@ def main():
     # turns along x and offset by half a pitch along y.
     columns = sorted({x for net in ("VDD", "VSS") for x, _, _ in found[net]})
     strap_pitch = columns[2] - columns[0] if len(columns) > 2 else args.pitch
-    step = max(1, round(args.pitch / strap_pitch))
+    step = args.columns or max(1, round(args.pitch / strap_pitch))
     lines = []
     for index, net in enumerate(("VDD", "VSS")):
         xs = sorted({x for x, _, _ in found[net]})
