@@ -16,3 +16,7 @@ set_multicycle_path -hold -start 4 -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# Functional mode gives the reset pins no input delay, while shift mode clocks them with core_clk
+# at no delay, so the layout takes that hold check from shift mode.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {core_rst_n cfg_rst_n}]

@@ -323,6 +323,16 @@ check traces each chain from its scan input to its scan output in the routed net
 shifts a pattern through it, which fails if a chain's head or its enable is wired otherwise.
 The scan outputs are read only while shifting. Mode shift times all these paths.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 02c2df4. Its last change came from the first whole sign-off of the
+tile, whose RTL comparison could not read the register file's entries as an unpacked array
+under 24 clock gates. From here on the RTL changes only for a failing test or a sign-off
+finding that no layout change can meet, with the reason given in the commit. The top's
+remaining timing misses (the dispatcher's ports of the far tiles, the crossbar's return paths)
+are taken on in layout. The die and core areas at the freeze are in runs/freeze.rst.
+
 Verification
 ------------
 

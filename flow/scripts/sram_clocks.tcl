@@ -93,6 +93,20 @@ if {$sram_clocks eq "detach"} {
       }
     }
     if {$best eq ""} { utl::error FLW 913 "No ungated net of $want was found for $name." }
+
+    # A net far away brings the clock late by its wire, so a macro hangs one buffer higher
+    # there, on the net that feeds the nearest one's driver.
+    set far [expr {20 * [$block getDbUnitsPerMicron]}]
+    if {$best_distance > $far} {
+      set driver [driver_of $best]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper ne "NULL" && [clock_port $upper] eq $want} {
+          utl::info FLW 917 "$name is far from every ungated net; it hangs on [$upper getName], above [$best getName]."
+          set best $upper
+        }
+      }
+    }
     $iterm connect $best
     utl::info FLW 914 [format "%s hangs on %s, %.1f um from its nearest pin." $name [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
