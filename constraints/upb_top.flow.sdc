@@ -11,10 +11,8 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup -start 5 -from [get_ports scan_en]
 set_multicycle_path -hold -start 4 -from [get_ports scan_en]
 
-# Shift mode times the scan ports and the reset pins, which functional mode leaves out or
-# bounds without a hold check, so the layout repairs their hold as well.
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+# Shift mode times the reset pins, which functional mode bounds without a hold check, so the
+# layout repairs their hold as well.
 unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Functional mode gives the reset pins no input delay, while shift mode clocks them with core_clk

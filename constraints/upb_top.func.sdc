@@ -68,9 +68,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
 # With scan_en held at 0 every scan flop takes its D input, and a scan input drives only the
 # SI pin at the head of its chain, so no path of this mode starts there. The scan outputs are
-# read only while shifting. Both are timed in mode shift (proof in the plan, Test).
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# read only while shifting. Both are timed in mode shift (proof in the plan, Test). Here they
+# keep a bound of two core periods, since the chain of cfg_clk flops makes them crossings too.
+set_max_delay -ignore_clock_latency 1702 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 1702 -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asserted asynchronously and pass a synchronizer in their own domain. The pin

@@ -314,8 +314,9 @@ each pass through the two chains of two neighbouring tiles in floorplan order, c
 the top's core_clk flops and chain 7 its cfg_clk flops, so that no chain crosses clocks.
 Chains are stitched by location after global placement.
 
-In functional mode scan_en is held at 0, and the top's constraints leave the paths from the
-scan inputs and to the scan outputs untimed there. The exception is sound because every scan
+In functional mode scan_en is held at 0, and the top's constraints bound the paths from the
+scan inputs and to the scan outputs by two core periods instead of timing them against the
+clock, since they carry nothing in that mode. The exception is sound because every scan
 flop's SE pin is on the scan_en net, so with scan_en at 0 each flop takes its D input, and a
 scan input drives nothing but the SI pin at the head of its chain (through a port buffer, and
 at chains 0 to 5 through the tiles' scan_in pins to their chains' first flops). The scan shift
