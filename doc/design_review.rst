@@ -91,7 +91,9 @@ make target of an own test.
      - high
      - M7 straps over the whole die tied to M6 and to the M8/M9 mesh.
      - sign-off grid and ir at the top, fed at the bump locations of scripts/bumps.py
-       (signoff/upb_top.toml, checked against the routed top by make bumps-check)
+       (signoff/upb_top.toml, checked against the routed top by make bumps-check): 2.47% on
+       VSS with bump columns on every other M9 strap pair (top_route_1), passing with a column
+       on every pair (top_route_2)
    * - DR-12
      - Over a 256x128 column only M6 ran east-west, and about 945 nets would cross 875 tracks.
      - medium
@@ -99,8 +101,8 @@ make target of an own test.
        above and below.
      - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
        in :doc:`plan` (run top_route_1: no net crosses a 256x128 macro, the fullest layer over
-       any column is at 34%). The top's global route still ends with about 1,200 tracks of
-       overflow, none of it over a macro column (open)
+       any column is at 34%). The top's global route still ends with overflow around the
+       crossbar (5,772 tracks in top_route_3), none of it over a macro column (open)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.

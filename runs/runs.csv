@@ -27,3 +27,6 @@ top_place_9,worktree,upb_top,place,-266.8,-60345.8,-3.9,,,12569,86795
 top_place_10,worktree,upb_top,place,-294.1,-109042.4,,,,,
 top_place_11,worktree,upb_top,place,-237.3,-76790.9,-4.8,,,12619,87277
 top_place_12,worktree,upb_top,place,-154.9,-15998.0,,,,,
+top_route_1,3baff62,upb_top,route,-95.0,-6706.5,10.6,1187 tracks,0,,
+top_route_2,6fae595,upb_top,route,-16.1,-100.6,10.3,4145 tracks,0,,
+top_route_3,6164e2e,upb_top,route,1.8,0.0,10.1,5772 tracks,0,,

@@ -8,33 +8,42 @@ result per node to the network port. It is a two-level ASAP7 hard macro at 1.175
 (upb_top) with the ingress, scoreboard, dispatcher, crossbar, packer, registers and 14 SRAM
 macros.
 
-![upb_top placed](doc/img/upb_top.png)
+![upb_top routed](doc/img/upb_top.png)
 
-**Status: not signed off.** Both levels are placed at full size. Routing, clock trees and a
-whole sign-off run are the next work. Figures below come from commit 08fc9cf unless a
-row names another run. A clean checkout of commit 0320adc, whose RTL and flow are the same,
-gave the same placed figures through `make test`.
+**Status: the tile is signed off; the top is routed and not signed off.** Both levels go
+from RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF PASS,
+run tile_route_2, commit 848304e with the benches of 763bb49). TOP_SIGNOFF_STATUS The RTL is
+frozen at commit 02c2df4. Figures below come from runs tile_route_2 and top_route_3 (commit
+6164e2e for the top) unless a row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, setup at placement, tile | 851 ps, WNS no worse than -43 ps | WNS +25.6 ps, TNS 0 | tile_place_11 |
-| core_clk at SS, setup at placement, top | 851 ps, WNS no worse than -43 ps | WNS -279.4 ps, TNS -64.8 ns (missed) | top_place_4 |
+| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
+| sign-off, top | SIGNOFF PASS | TOP_SIGNOFF_ROW | top_route_1 |
+| setup at placement, tile | WNS no worse than -43 ps | -72.1 ps before the tree (+25.6 ps in tile_place_11, before the floorplan changes for routing) | tile_route_2 |
+| setup at placement, top | WNS no worse than -43 ps | -250.0 ps, TNS -37.1 ns (missed; -108.5 ps in top_route_1) | top_route_3 |
+| setup, routed top, the flow's extraction | 851 ps | +1.8 ps, hold +10.1 ps after the ECO | top_route_3 |
+| flat timing, top with all tiles' parasitics | no negative slack | SS setup -12.5 ps (TNS -0.41 ns), hold +21.0 ps; FF setup +179.7 ps, hold +10.1 ps (SS missed) | make flat-timing, top_route_3 |
 | tile retires an eight-child node or full leaf | 256 cycles (budget 224) | 237 (eight-child node), 212 (full leaf) | upb_tile_tb, test=workload |
-| sustained rate, node interval x tiles | 256 cycles | 19.0 x 12 = 228 | upb_top_tb, test=workload, sign-off bench at 4219b66 |
+| sustained rate, node interval x tiles | 256 cycles | 19.0 x 12 = 228 | upb_top_tb, test=workload |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.7% | sign-off coverage |
 | tiles | 7 to 12 | 12 | upb_pkg |
-| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,115 top (synthesized) | tile_place_11, top_place_4 |
-| tile starting utilization | 64% | 64% (67.4% placed) | tile_place_11 |
-| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 271.1 um (1.35:1), 40 x 40 um, 10 um | top_place_4, floorplan check |
+| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,115 top (synthesized) | synthesis |
+| tile starting utilization | 64% | 64% (71.7% of cell area routed) | tile_route_2 |
+| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 300.8 um (1.22:1), 40 x 40 um, 10 um | top_route_1, floorplan check |
 | pin sides | streams west, results east, AXI4-Lite south | as required | floorplan check |
-| signal layers | tile M6, top M7, M8/M9 power only | pins and settings as required; not routed yet | floorplan check |
-| SLVT share | at most 35% | 11.7% tile, 5.5% top | target check on the placed DEFs |
-| register file | one region, pipes beside it | one fence, 0.6% foreign cells, pipes west and east | tile_place_11 |
-| register-file read net | at most 35 um | 36.8 um, half-perimeter (missed) | tile_place_11 |
-| hold buffers | under 7% of tile cell area | not measured: no clock tree yet | |
-| static IR drop | 3% (0.6% tile, 2.4% top) | not run | |
-| sign-off at SS and FF, both modes | SIGNOFF PASS | not run: routing is the next step | |
+| signal layers | tile M6, top M7, M8/M9 power only | as required, routed | sign-off routing |
+| SLVT share | at most 35% | 8.9% tile, 17.6% top | target check, routed |
+| hold buffers | under 7% of tile cell area | 5.50% | target check, tile_route_2 |
+| register file | one region, pipes beside it | one fence, pipes west and east | target check |
+| register-file read net | at most 35 um | 29.8 um routed (23.0 um half-perimeter at placement) | target check, tile_route_2 |
+| routing tracks over macro columns | crossing nets within tracks | fullest layer at 33%, nothing over the 256x128 macros | track check, top_route_3 |
+| static IR drop | 0.6% tile, 2.4% top | tile passes; TOP_IR | sign-off ir |
+| global routing overflow | none before detailed routing | tile about 20 gcell edges one track over; top 5,772 tracks on 5,295 gcell edges (missed; 1,187 in top_route_1) | tile_route_2, top_route_3 |
+| RTL freeze | named commit | 02c2df4 | doc/plan.rst, runs/freeze.rst |
+| equivalence, routed netlists against the RTL | proven | both levels proven | make equiv |
 | testbenches | pass | both pass, mutants pass their bars at both levels | sign-off function checks |
 
 ## What is closed and what is open
@@ -44,45 +53,63 @@ Closed:
 * The specification (doc/interface.rst, doc/plan.rst, doc/schedule.rst), the protocol models
   (doc/protocol_model.rst) and the review table (doc/design_review.rst).
 * The RTL of both levels at full size, the reference model and its float32 cross-check, both
-  testbenches with their mutant runs, the unit tests and the own checks (reset, scan, targets,
-  floorplan, flow slack), all in CI.
-* Both levels synthesized and placed at 851 ps with scan flops, clock gates, 5% derates and
-  25 ps of uncertainty. The tile meets setup at placement.
+  testbenches with their mutant runs and coverage, the unit tests.
+* The tile from RTL to GDS: scan, clock tree, routing with no violations, an ECO after routing,
+  fill cells, merged GDS, its views for the top (LEF, Liberty at SS, FF and TT, each written in
+  a session of its own) and a passing whole sign-off run in both modes and at both corners.
+* The top from RTL to a routed, merged GDS with no router violations, its clock trees balanced
+  against the tiles and against each other, and the SRAMs on the register tree.
+* Own checks, each seen to fail on a bad input: scan shift through every chain of the routed
+  netlists, the four-state reset check, flat timing across the levels, equivalence of the
+  routed netlists, the tracks over each macro column, the bump block of the top's power
+  sources, the floorplan, SLVT, hold-buffer and register-file targets.
 
 Open, each listed in signoff/pending with its figure:
 
-* The top misses setup at placement by 279 ps. The return registers of the crossbar are fed
-  from macros up to 180 um away within one cycle (runs/top_place_4.rst). Registering the
-  particle data beside its macros moved the worst path to the node store's far macros without
-  shortening it, and was not kept (runs/top_place_5.rst).
-* The tile's longest register-file read net is 36.8 um against 35 um, one read-address decode
-  that spans all bit slices (runs/tile_place_11.rst).
+* The top's placement misses the bar of -43 ps (-250.0 ps in top_route_3, -108.5 ps in
+  top_route_1): the crossbar's return registers are fed from the node store's far macros, and
+  placement leaves these wires slow. After the tree, its repair and the ECO on the routed
+  design the flow reads +1.8 ps. Fences for the crossbar's return logic and arbiters did not
+  help (runs/top_place_6.rst to top_place_12.rst); a taller band brought the most.
+* Flat timing of the routed top with all twelve tiles in place misses setup at the slow corner
+  by 12.5 ps, into the packer's result register.
+* The top's global route ends with 5,772 tracks of overflow around the crossbar (1,187 in
+  top_route_1, before the repairs that met timing), against the rule of none before detailed
+  routing; detailed routing clears it with no violations.
+* The tile misses the placement bar (-72.1 ps) before its tree and repair, and meets timing at
+  sign-off (+8.3 ps).
+TOP_OPEN_ITEMS
 
-Not started: clock trees, routing, GDS, the whole sign-off run in both modes, IR drop, flat
-timing across the levels, coverage and the hand-off views. The design is **not signed off**.
-Known weaknesses: five mutants survive at the top (round-robin order among tiles, two
-scoreboard error and idle terms, a dispatcher commit term), and the unit tests of the crossbar
-and the registers run in Verilator because the team simulator did not serve for them
-(tools/README.rst).
+Known weaknesses: a few mutants survive at each level (listed in the sign-off reports); the
+unit tests of the crossbar and the registers run in Verilator because the team simulator did
+not serve for them (tools/README.rst); two SRAMs in the west strip find no ungated clock net
+within 88 um and hang one buffer higher in the tree to make up for the wire; useful skew in
+the top's tree was tried once without a visible effect and is not used.
 
 ## Building and testing
 
 The test command is `make test` (CI runs it through `.ci/run`). It runs the sign-off
-command's function checks (lock, design, bench, mutants, goals) for both levels, the unit
-tests, a rebuild of the generated microprogram, the four-state reset check, synthesis and
-placement of both levels at full size, the floorplan check, early sign-off on both placed
-DEFs, the placement slack check, the scan shift check and the target checks. A miss passes
-only where `signoff/pending` lists it with its figure.
+command's function checks (lock, design, bench, coverage, mutants, goals) for both levels, the
+unit tests, a rebuild of the generated microprogram and the four-state reset check, takes both
+levels through the flow to their GDS (`make layouts`), and runs early sign-off on both placed
+DEFs, the placement slack check, the floorplan check, the scan shift check on the routed
+netlists, the target and track checks, the bump check, the equivalence proof of both routed
+netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
+A clean run takes about an hour and a quarter on this machine.
+
+`make signoff` rebuilds both levels, runs the whole sign-off of each, one at a time, and then
+every own check. The sign-off command (`signoff`, version 1.6d on this machine) is the
+project's sign-off; only its SIGNOFF PASS signs a level off.
 
 Other targets:
 
 * `make model` runs the Murphi models of the slot and scoreboard protocol (outside CI; needs
   the rumur package).
-* `make upb_tile-place`, `make upb_top-place` and the other stage targets in `flow/flow.mk`
+* `make upb_tile-place`, `make upb_top-final` and the other stage targets in `flow/flow.mk`
   rebuild a level up to a stage, from a database saved after each stage.
-* `make pictures` draws the layout pictures in doc/img from the latest placed DEFs.
+* `make pictures` draws the layout pictures in doc/img from the routed DEFs.
 
-The project needs the machine's `signoff` command, Verilator, OpenROAD and
+The project needs the machine's `signoff` command, Verilator, OpenROAD, KLayout and
 OpenROAD-flow-scripts with the ASAP7 platform. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed in
 [tools/README.rst](tools/README.rst).
@@ -93,13 +120,13 @@ equivalence tools, with their versions and the step that each runs, are listed i
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | reference model (upb_model_pkg), tile and top testbenches, simulation models of the macros |
-| tests/ | unit tests, model cross-check, reset and scan checks |
+| tests/ | unit tests, model cross-check, reset, scan, track and equivalence checks |
 | model/ | Murphi models of the slot and scoreboard protocol |
 | constraints/ | SDC by level and mode |
 | flow/ | layout flow settings and hook scripts |
-| scripts/ | schedule generator and own checks |
+| scripts/ | schedule generator, bump generator and own checks |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | designs/ | design descriptions for sign-off |
 | doc/ | plan, interface, schedule, protocol models, design review |
-| runs/ | table of runs and a record of each run that decided something |
-| tools/ | tool-specific make include, synthesis script and notes |
+| runs/ | table of runs, a record of each run that decided something, sign-off figures and excerpts |
+| tools/ | tool-specific make includes, synthesis script, equivalence scripts and notes |
