@@ -12,7 +12,7 @@ macros.
 
 **Status: the tile is signed off; the top is routed and not signed off.** Both levels go
 from RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF PASS,
-run tile_route_2, commit 848304e with the benches of 763bb49). TOP_SIGNOFF_STATUS The RTL is
+run tile_route_2, commit 848304e with the benches of 763bb49). The top's whole sign-off of its third layout was still running when this was written; its earlier runs are in runs/top_route_1.rst and top_route_2.rst. The RTL is
 frozen at commit 02c2df4. Figures below come from runs tile_route_2 and top_route_3 (commit
 6164e2e for the top) unless a row names another run.
 
@@ -21,7 +21,7 @@ frozen at commit 02c2df4. Figures below come from runs tile_route_2 and top_rout
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
-| sign-off, top | SIGNOFF PASS | TOP_SIGNOFF_ROW | top_route_1 |
+| sign-off, top | SIGNOFF PASS | not signed off: the whole run of top_route_2 failed crossings (since listed) and setup by 17.0 ps at SS (late SRAM clock, since moved) | top_route_2 |
 | setup at placement, tile | WNS no worse than -43 ps | -72.1 ps before the tree (+25.6 ps in tile_place_11, before the floorplan changes for routing) | tile_route_2 |
 | setup at placement, top | WNS no worse than -43 ps | -250.0 ps, TNS -37.1 ns (missed; -108.5 ps in top_route_1) | top_route_3 |
 | setup, routed top, the flow's extraction | 851 ps | +1.8 ps, hold +10.1 ps after the ECO | top_route_3 |
@@ -40,7 +40,7 @@ frozen at commit 02c2df4. Figures below come from runs tile_route_2 and top_rout
 | register file | one region, pipes beside it | one fence, pipes west and east | target check |
 | register-file read net | at most 35 um | 29.8 um routed (23.0 um half-perimeter at placement) | target check, tile_route_2 |
 | routing tracks over macro columns | crossing nets within tracks | fullest layer at 33%, nothing over the 256x128 macros | track check, top_route_3 |
-| static IR drop | 0.6% tile, 2.4% top | tile passes; TOP_IR | sign-off ir |
+| static IR drop | 0.6% tile, 2.4% top | tile passes; top passes (top_route_2) | sign-off ir |
 | global routing overflow | none before detailed routing | tile about 20 gcell edges one track over; top 5,772 tracks on 5,295 gcell edges (missed; 1,187 in top_route_1) | tile_route_2, top_route_3 |
 | RTL freeze | named commit | 02c2df4 | doc/plan.rst, runs/freeze.rst |
 | equivalence, routed netlists against the RTL | proven | both levels proven | make equiv |
@@ -78,7 +78,6 @@ Open, each listed in signoff/pending with its figure:
   routing; detailed routing clears it with no violations.
 * The tile misses the placement bar (-72.1 ps) before its tree and repair, and meets timing at
   sign-off (+8.3 ps).
-TOP_OPEN_ITEMS
 
 Known weaknesses: a few mutants survive at each level (listed in the sign-off reports); the
 unit tests of the crossbar and the registers run in Verilator because the team simulator did
