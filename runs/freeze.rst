@@ -1,0 +1,24 @@
+RTL freeze: die and core areas
+==============================
+
+The RTL is frozen at commit 02c2df4 (doc/plan.rst, RTL freeze). The areas below are those of the
+layouts made from it: tile_route_2 for the tile and top_route_3 for the top. Core and die are
+the same rectangle at both levels, since neither has a core margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die = core (um)
+     - area (um2)
+     - standard cell area (um2)
+   * - upb_tile
+     - 42.552 x 85.320
+     - 3,630.5
+     - 2,603.6 (71.7%)
+   * - upb_top
+     - 366.768 x 300.780
+     - 110,316.5
+     - 16,249.8 (126,108 cells without taps, fill and decap)
+
+The top's area holds the twelve tiles (43,566 um2), the fourteen SRAMs and the top's own cells.

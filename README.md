@@ -10,18 +10,20 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: the tile is signed off; the top is routed and not signed off.** Both levels go
-from RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF PASS,
-run tile_route_2, commit 848304e with the benches of 763bb49). The top's whole sign-off of its third layout was still running when this was written; its earlier runs are in runs/top_route_1.rst and top_route_2.rst. The RTL is
-frozen at commit 02c2df4. Figures below come from runs tile_route_2 and top_route_3 (commit
-6164e2e for the top) unless a row names another run.
+**Status: the tile is signed off; the top is routed and not signed off.** Both levels go from
+RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF PASS, run
+tile_route_2, commit 848304e with the benches of 763bb49). The top's whole sign-off of its
+third layout (top_route_3) fails setup by 38.3 ps at SS, from the result port's rs_tready into
+the packer's result register; every check that had reported by the time of this landing passed
+otherwise (runs/top_route_3.rst). The RTL is frozen at commit 02c2df4. Figures below come from
+runs tile_route_2 and top_route_3 (commit 6164e2e for the top) unless a row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
-| sign-off, top | SIGNOFF PASS | not signed off: the whole run of top_route_2 failed crossings (since listed) and setup by 17.0 ps at SS (late SRAM clock, since moved) | top_route_2 |
+| sign-off, top | SIGNOFF PASS | not signed off: setup -38.3 ps at SS, rs_tready into the packer (117 endpoints, TNS -2.94 ns); hold, crossings, electrical, power and RTL comparison pass; see runs/top_route_3.rst for what had not reported | top_route_3 |
 | setup at placement, tile | WNS no worse than -43 ps | -72.1 ps before the tree (+25.6 ps in tile_place_11, before the floorplan changes for routing) | tile_route_2 |
 | setup at placement, top | WNS no worse than -43 ps | -250.0 ps, TNS -37.1 ns (missed; -108.5 ps in top_route_1) | top_route_3 |
 | setup, routed top, the flow's extraction | 851 ps | +1.8 ps, hold +10.1 ps after the ECO | top_route_3 |
@@ -71,8 +73,9 @@ Open, each listed in signoff/pending with its figure:
   placement leaves these wires slow. After the tree, its repair and the ECO on the routed
   design the flow reads +1.8 ps. Fences for the crossbar's return logic and arbiters did not
   help (runs/top_place_6.rst to top_place_12.rst); a taller band brought the most.
-* Flat timing of the routed top with all twelve tiles in place misses setup at the slow corner
-  by 12.5 ps, into the packer's result register.
+* The top's whole sign-off misses setup by 38.3 ps at SS, and flat timing with all twelve
+  tiles in place by 12.5 ps, both into the packer's result register: the result port's
+  rs_tready enables all 128 bits of it within the port's 425 ps.
 * The top's global route ends with 5,772 tracks of overflow around the crossbar (1,187 in
   top_route_1, before the repairs that met timing), against the rule of none before detailed
   routing; detailed routing clears it with no violations.
