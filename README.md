@@ -97,7 +97,7 @@ levels through the flow to their GDS (`make layouts`), and runs early sign-off o
 DEFs, the placement slack check, the floorplan check, the scan shift check on the routed
 netlists, the target and track checks, the bump check, the equivalence proof of both routed
 netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
-A clean run takes about an hour and a quarter on this machine.
+A clean clone of commit 9fedbb3 passed it in 46 minutes on this machine.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of each, one at a time, and then
 every own check. The sign-off command (`signoff`, version 1.6d on this machine) is the
