@@ -51,3 +51,10 @@ Every hold item passes now, in both modes and at every corner, and so do the cro
 remaining setup miss is the result port's ready input, which enables the packer's 128-bit
 result register within the 425 ps that the port's budget leaves. The flow read these paths as
 met; sign-off reads them slower.
+
+At this landing the run had reported, after 74 minutes: lock, size, placement, structure, grid,
+design, equiv, crossings, electrical, parasitics, slack, corners, power, rtl, coverage, ir, lvs,
+bench and macros, all passing but slack. Still to report were clocks (which failed on clock-pin
+slew at TT in top_route_1), routing, drc, gatesim, mutants, exceptions, constrained, sdc and the
+goals; runs/signoff/upb_top.txt holds the summary lines as they stood. The top's record of
+sign-off figures (runs/signoff.csv) is not written yet, since no whole run of the top has ended.

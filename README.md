@@ -15,8 +15,9 @@ RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF
 tile_route_2, commit 848304e with the benches of 763bb49). The top's whole sign-off of its
 third layout (top_route_3) fails setup by 38.3 ps at SS, from the result port's rs_tready into
 the packer's result register; every check that had reported by the time of this landing passed
-otherwise (runs/top_route_3.rst). The RTL is frozen at commit 02c2df4. Figures below come from
-runs tile_route_2 and top_route_3 (commit 6164e2e for the top) unless a row names another run.
+otherwise, and clocks, routing, drc, gatesim and mutants had not reported yet
+(runs/top_route_3.rst). The RTL is frozen at commit 02c2df4. Figures below come from runs
+tile_route_2 and top_route_3 (commit 6164e2e for the top) unless a row names another run.
 
 ## Targets and results
 
