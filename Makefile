@@ -92,11 +92,11 @@ bumps-check: $(upb_top_RESULTS)/6_final.odb
 FLAT_DIR := build/flat
 TILES := $(shell sed -n 's/.*localparam int TILES = \([0-9]*\);.*/\1/p' rtl/upb_pkg.sv)
 
-flat-timing: $(upb_top_RESULTS)/6_final.odb $(upb_tile_RESULTS)/6_final.odb flow/scripts/flat_timing.tcl \
+flat-timing: $(upb_top_RESULTS)/6_final.odb $(upb_tile_RESULTS)/6_final.odb flow/scripts/flat_timing.tcl $(SRAM_LIBS) \
 		constraints/upb_top.func.sdc scripts/check_flat.py
 	mkdir -p $(FLAT_DIR)
 	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_TOP=upb_top FLAT_SDC=constraints/upb_top.func.sdc \
+	  FLAT_CORNER=$$corner FLAT_TOP=upb_top FLAT_SDC=constraints/upb_top.func.sdc FLAT_SRAM_LIBS='$(SRAM_LIBS)' \
 	    FLAT_NETLIST=$(upb_top_RESULTS)/6_final.v FLAT_SPEF=$(upb_top_RESULTS)/6_final.spef \
 	    FLAT_BLOCK=upb_tile FLAT_BLOCK_NETLIST=$(upb_tile_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(upb_tile_RESULTS)/6_final.spef \
 	    $(call pnr_script,flow/scripts/flat_timing.tcl) > $(FLAT_DIR)/upb_top_$$corner.log 2>&1; \

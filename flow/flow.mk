@@ -41,9 +41,21 @@ TILE_SLOW_LIB := $(TILE_VIEWS)/upb_tile_slow.lib
 TILE_FAST_LIB := $(TILE_VIEWS)/upb_tile_fast.lib
 TILE_TYPICAL_LIB := $(TILE_VIEWS)/upb_tile_typical.lib
 
+# SRAM VIEWS FOR THE LAYOUT
+# The SRAM views do not mark their cells as macros, so the router's timer took an SRAM clock pin
+# for the registers' mean clock arrival, and the port budgets moved by its offset (top_route_3).
+# The layout and our own timing scripts read copies with the attribute added.
+SRAM_LIB_DIR := build/flow_libs
+SRAM_LIBS := $(SRAM_LIB_DIR)/fakeram_256x64.lib $(SRAM_LIB_DIR)/fakeram_256x128.lib
+
+$(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed -E 's/^(\s*cell\s*\(\s*"?$*"?\s*\)\s*\{)/\1\n    is_macro_cell : true;/' $< > $@.tmp
+	grep -q 'is_macro_cell : true;' $@.tmp
+	mv $@.tmp $@
+
 # Macro views that a timing report of the placed top reads beside the cells.
-upb_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(CURDIR)/$(TILE_SLOW_LIB)
+upb_top_MACRO_LIBS := $(addprefix $(CURDIR)/,$(SRAM_LIBS)) $(CURDIR)/$(TILE_SLOW_LIB)
 
 # $(call level_rules,LEVEL,EXTRA_INPUTS,TILE_LIB)
 define level_rules
@@ -99,7 +111,7 @@ $(1)-final: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds
 endef
 
 $(eval $(call level_rules,upb_tile,,))
-$(eval $(call level_rules,upb_top,$(TILE_LEF),$(TILE_SLOW_LIB)))
+$(eval $(call level_rules,upb_top,$(TILE_LEF) $(SRAM_LIBS),$(TILE_SLOW_LIB)))
 
 $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_RESULTS)/$(VIEWS_STAGE).odb \
 		flow/scripts/write_views.tcl constraints/upb_tile.func.sdc

@@ -25,8 +25,7 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 if {$top eq "upb_top"} {
-  read_liberty $lib_dir/fakeram_256x64.lib
-  read_liberty $lib_dir/fakeram_256x128.lib
+  foreach lib $::env(FLAT_SRAM_LIBS) { read_liberty $lib }
 }
 
 # NETLISTS

@@ -19,10 +19,12 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(UPB_TILE_VIEWS)/upb_tile.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_fast.lib
+# The SRAM views are the platform's, marked as macros (flow.mk, SRAM views for the layout).
+UPB_SRAM_LIBS := $(UPB_ROOT)/build/flow_libs
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(UPB_SRAM_LIBS)/fakeram_256x64.lib \
+	$(UPB_SRAM_LIBS)/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(UPB_SRAM_LIBS)/fakeram_256x64.lib \
+	$(UPB_SRAM_LIBS)/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_fast.lib
 
 # FLOORPLAN
 export TILE_CHANNEL = 10
