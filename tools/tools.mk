@@ -13,6 +13,10 @@ PNR_THREADS := 4
 # Settings that the stock flow takes for this router.
 PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr NUM_CORES=$(PNR_THREADS)
 
+# Settings of the router's own for one level, on the stock flow's command line beside those above.
+upb_top_PNR_HOOKS := tools/hooks/top_signoff_parts.tcl
+upb_top_PNR_VARS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/$(upb_top_PNR_HOOKS)
+
 # $(call pnr_script,SCRIPT)
 pnr_script = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1)
 
