@@ -14,7 +14,7 @@ flow_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 # $(call stock_flow,LEVEL,TARGETS)
 stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	$(PNR_FLOW_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(PNR_FLOW_VARS) $($(1)_PNR_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc $(2)
 
 # HOOKS BY STAGE
@@ -25,11 +25,13 @@ upb_top_FLOORPLAN := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl 
 	flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl
 upb_tile_CTS := flow/scripts/post_cts.tcl
 upb_tile_ROUTE := flow/scripts/route_eco.tcl
+upb_top_GRT := flow/scripts/top_grt_layers.tcl
 upb_top_ROUTE := flow/scripts/route_eco.tcl
 upb_top_CTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/sram_clocks.tcl \
 	flow/scripts/clock_balance.tcl \
 	flow/scripts/post_cts.tcl
-upb_top_PLACE := flow/scripts/top_geometry.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
+upb_top_PLACE := flow/scripts/top_geometry.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
+	$(upb_top_PNR_HOOKS)
 
 # TILE VIEWS
 # The top reads the tile as a hardened block. Its views are written from VIEWS_STAGE, one corner
@@ -80,7 +82,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_CTS)
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_GRT)
 	$$(call stock_flow,$(1),do-5_1_grt)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE)

@@ -66,6 +66,9 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+# The first global route still gained at the stock 30 rounds, and ended 92 tracks over.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(UPB_SCRIPTS)/top_grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
 export ECO_HOLD_MARGIN = 10
 
