@@ -413,11 +413,21 @@ module upb_lsu
   assign stores_pending = (|queue_store) | (|(tag_busy & tag_write));
 
   // ASSERTIONS
-  response_tag_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rsp_valid |-> tag_busy[rsp_tag]);
-  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_W'(XBAR_DEPTH));
-  issue_allowed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ld_valid | st_valid) |-> can_issue);
-  single_ok_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) single_ok == (|tag_free));
-  pair_ok_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pair_ok == (|pair_free));
-  particle_pair_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ld_valid & ld_space) |-> ~ld_pair[0]);
+  // From a random start state rst_n can read high until the reset arrives, so the checks begin
+  // once it has been low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  response_tag_busy: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) rsp_valid |-> tag_busy[rsp_tag]);
+  credits_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= CREDIT_W'(XBAR_DEPTH));
+  issue_allowed: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (ld_valid | st_valid) |-> can_issue);
+  single_ok_exact: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) single_ok == (|tag_free));
+  pair_ok_exact: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pair_ok == (|pair_free));
+  particle_pair_even: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (ld_valid & ld_space) |-> ~ld_pair[0]);
 
 endmodule

@@ -401,9 +401,19 @@ module upb_tile
     written_pair_q <= lw_pair;
   end
 
-  load_written: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  // From a random start state rst_n can read high until the reset arrives, so the checks begin
+  // once it has been low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  load_written: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     response_read_q |-> lw_valid);
-  load_readable: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  load_readable: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     written_q |-> !u_seq.pending[written_pair_q]);
 
 endmodule
