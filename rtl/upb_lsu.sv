@@ -413,12 +413,19 @@ module upb_lsu
   assign stores_pending = (|queue_store) | (|(tag_busy & tag_write));
 
   // ASSERTIONS
-  // From a random start state rst_n can read high until the reset arrives, so the checks begin
-  // once it has been low.
-  logic reset_seen = 1'b0;
+  // From a random start state rst_n can toggle for a few cycles before the chip's reset reaches
+  // the tile, while the logic around it is not reset yet. The checks begin once rst_n has been
+  // low for eight cycles in a row, half the shortest reset.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
