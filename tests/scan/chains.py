@@ -4,7 +4,7 @@ from netlist import CELL_OUTPUTS, NetlistError
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -156,8 +156,9 @@ class Tracer:
 
     def check_test_pins(self, module, nets, drivers):
         """Functional mode leaves the scan inputs untimed, which holds only if each one reaches
-        nothing but chain heads (SI pins, or a block's scan inputs) and every scan flop's SE pin
-        comes from scan_en through buffers and pairs of inverters."""
+        nothing but chain heads (SI pins, or a block's scan inputs), through buffers and the
+        inverters that repair uses as repeaters, and every scan flop's SE pin comes from scan_en
+        through buffers and pairs of inverters."""
         loads = {}
         for name, pins in nets.items():
             master = module.instances[name][0]
@@ -174,7 +175,7 @@ class Tracer:
                 for name, pin in loads.get(net, []):
                     master = module.instances[name][0]
                     block = self.modules.get(master)
-                    if BUFFER.match(master) and pin == "A":
+                    if (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                         queue.append(self.canonical(module, nets[name].get("Y")))
                     elif (SCAN_FLOP.match(master) and pin == "SI") or (block and pin.startswith("scan_in")):
                         heads += 1
