@@ -30,3 +30,6 @@ top_place_12,worktree,upb_top,place,-154.9,-15998.0,,,,,
 top_route_1,3baff62,upb_top,route,-95.0,-6706.5,10.6,1187 tracks,0,,
 top_route_2,6fae595,upb_top,route,-16.1,-100.6,10.3,4145 tracks,0,,
 top_route_3,6164e2e,upb_top,route,1.8,0.0,10.1,5772 tracks,0,,
+top_route_4,worktree,upb_top,route,1.9,0.0,13.3,2250 tracks,0,13384.6,94979
+top_grt_mouths,worktree,upb_top,grt,-85.3,-2649.7,14.5,2 tracks,,,
+top_route_5,ee54dd3,upb_top,route,2.6,0.0,10.2,2 tracks,0,13262.7,93658
