@@ -191,6 +191,12 @@ the clock-to-output of the top's flop, the wire of up to about 250 um across the
 a repeater or two. The largest distance is from the crossbar at the band's center to the
 far corner of an end tile.
 
+Port budgets count from the mean clock arrival at the registers, through the register whose
+arrival is nearest that mean. The layout reads copies of the SRAM views marked as macros, so
+that the router's timer leaves the SRAM clock pins out of that mean, as sign-off does. With the
+platform's views it took an SRAM clock pin about 40 ps early as the reference, and the flow
+read the result port 40 ps better than sign-off (runs/top_route_4.rst).
+
 Memories
 --------
 
@@ -264,6 +270,16 @@ band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are bl
 tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
 shapes so that the edge pins can be reached.
 
+Global routing of the top counts every track of M4 to M7 and keeps back 0.15 of M2, against the
+platform's 0.25 on every layer. No cell pin stands on M4 to M7, and the tiles' shapes there are
+obstructions already. With the stock adjustment the route ended 344 tracks over on the
+horizontal layers of the band, mostly where the tiles' pins turn into it, and the detailed
+router still found free tracks on every such edge. The router's noise cures on nets over the
+tiles are off (tools/README.rst), since they added 30,487 buffers at global route. The route
+now ends 2 tracks over on 2 gcell edges beside the mouth of the channel between tiles 2 and 3,
+where it ended 5,772 tracks over in top_route_3 (runs/top_route_5.rst). Soft blockages over
+the mouths of all channels cost 85 ps of setup at global route and were dropped.
+
 Routing tracks over the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -333,6 +349,15 @@ under 24 clock gates. From here on the RTL changes only for a failing test or a 
 finding that no layout change can meet, with the reason given in the commit. The top's
 remaining timing misses (the dispatcher's ports of the far tiles, the crossbar's return paths)
 are taken on in layout. The die and core areas at the freeze are in runs/freeze.rst.
+
+One such change has come since, in commits 956e772 and 2fd992e. The top's gate-level runs
+simulate the tiles from their RTL, from random start states, and the tile's assertions fired
+before the chip's reset had passed the synchronizer: at first on the random contents of the
+load/store unit, and then on a response from the crossbar, which was not reset yet. Every
+assertion of the tile now waits until the tile's reset has been low for eight cycles in a row,
+half the shortest reset, which the random contents of the synchronizer and the reset tree
+cannot give. Synthesis drops the registers that count this, and both levels' netlists are byte
+for byte those of the freeze, so the layouts stand. The RTL of record is therefore 2fd992e.
 
 Verification
 ------------

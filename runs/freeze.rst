@@ -1,9 +1,11 @@
 RTL freeze: die and core areas
 ==============================
 
-The RTL is frozen at commit 02c2df4 (doc/plan.rst, RTL freeze). The areas below are those of the
-layouts made from it: tile_route_2 for the tile and top_route_3 for the top. Core and die are
-the same rectangle at both levels, since neither has a core margin.
+The RTL is frozen at commit 02c2df4 (doc/plan.rst, RTL freeze). Commits 956e772 and 2fd992e
+changed only the tile's assertions, and both levels synthesize to the same netlists byte for
+byte. The areas below are those of the layouts made from it: tile_route_2 for the tile and
+top_route_5 for the top. Core and die are the same rectangle at both levels, since neither has a
+core margin.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,6 @@ the same rectangle at both levels, since neither has a core margin.
    * - upb_top
      - 366.768 x 300.780
      - 110,316.5
-     - 16,249.8 (126,108 cells without taps, fill and decap)
+     - 13,262.7 (93,658 cells without taps, fill and decap; 16,249.8 and 126,108 in top_route_3)
 
 The top's area holds the twelve tiles (43,566 um2), the fourteen SRAMs and the top's own cells.
