@@ -281,7 +281,8 @@ def check_top(report, design, config, sizes, config_path):
     tables = [c for c in design["components"].values() if c["master"] == "fakeram_256x128"]
     store = [c for c in design["components"].values() if c["master"] == "fakeram_256x64"]
     strip = min(c["x"] for c in tiles.values())
-    report.check(len(tables) == 4 and all(c["orient"] == "FN" and c["x"] + sizes["fakeram_256x128"][0] <= strip
+    # FN and S both put the pin edge east; S also brings a north bank's clock pin to the band.
+    report.check(len(tables) == 4 and all(c["orient"] in ("FN", "S") and c["x"] + sizes["fakeram_256x128"][0] <= strip
                                           for c in tables),
                  f"top: {len(tables)} 256x128 macros in the west strip, pins facing east")
     faces = sorted(store, key=lambda c: c["x"])

@@ -2,5 +2,10 @@
 # Sign-off reads hold at the fast corner on extracted wires, where the estimates of the earlier
 # repairs left ports a few picoseconds short. The routed design is repaired on its own extraction,
 # and the router takes up the touched nets.
+# Sign-off's extraction can read a long wire's slew some 10% above this one's, so where a level
+# asks for it the ECO holds slews to a tighter limit than Liberty's.
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 repair_routed_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]

@@ -1,6 +1,6 @@
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
 # registers that they talk to. Their clock pins are taken off before the tree is built and hung
-# afterwards on the ungated net of the register tree that passes nearest.
+# afterwards on the ungated register tree where it passes nearest.
 set block [ord::get_db_block]
 
 proc sram_clock_pins {block} {
@@ -33,7 +33,13 @@ proc clock_port {net} {
   return ""
 }
 
+# A macro pin's place is the middle of its shapes, since getAvgXY finds no access point on an
+# unrouted macro pin and would give the macro's origin.
 proc pin_place {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
@@ -94,21 +100,29 @@ if {$sram_clocks eq "detach"} {
     }
     if {$best eq ""} { utl::error FLW 913 "No ungated net of $want was found for $name." }
 
-    # A net far away brings the clock late by its wire, so a macro hangs one buffer higher
-    # there, on the net that feeds the nearest one's driver.
-    set far [expr {20 * [$block getDbUnitsPerMicron]}]
-    if {$best_distance > $far} {
-      set driver [driver_of $best]
-      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {$upper ne "NULL" && [clock_port $upper] eq $want} {
-          utl::info FLW 917 "$name is far from every ungated net; it hangs on [$upper getName], above [$best getName]."
-          set best $upper
-        }
+    # The macro takes the place of a leaf buffer: a buffer of its own beside the pin hangs on the
+    # net that feeds the nearest leaf's driver. Hung on a leaf itself, a macro's pin and wire
+    # slowed the leaf's registers to 62 ps at the typical corner, and a far macro's own pin saw
+    # 130 ps at the end of its wire (top_route_5).
+    set driver [driver_of $best]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper ne "NULL" && [clock_port $upper] eq $want} {
+        set best $upper
       }
     }
-    $iterm connect $best
-    utl::info FLW 914 [format "%s hangs on %s, %.1f um from its nearest pin." $name [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set index [incr ::sram_clock_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] \
+      sram_clock_buffer_$index]
+    set local [odb::dbNet_create $block sram_clock_$index]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $local
+    $iterm connect $local
+    lassign [pin_place $iterm] x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 914 [format "%s hangs on %s through %s, %.1f um from the nearest pin of the tree." \
+      $name [$best getName] [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }

@@ -82,11 +82,13 @@ namespace eval geometry {
 
   # NODE TABLE AND PARTICLE BUFFER
   # Column one holds the node table, column two the particle buffer, one bank in each corner,
-  # all with their pins facing east.
+  # all with their pins facing east. The clock pin stands at one end of the pin edge, and the
+  # north bank is turned round so that it faces the band too: at the die's edge it was 86 um
+  # from the nearest clock buffer that rows allow (top_route_5).
   proc table_place {column bank} {
     variable table_width; variable table_height; variable macro_channel; variable die_height
     set x [expr {$column * ($table_width + $macro_channel)}]
-    set y [expr {$bank ? $die_height - $table_height : 0}]
-    list $x $y MY
+    if {$bank} { return [list $x [expr {$die_height - $table_height}] R180] }
+    list $x 0 MY
   }
 }

@@ -1,4 +1,5 @@
 set sram_clocks attach
 source [file join [file dirname [info script]] sram_clocks.tcl]
+global_connect
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]

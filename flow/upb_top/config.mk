@@ -56,7 +56,11 @@ export SCAN_PIN_EDGE = south
 export SCAN_EXCLUDE = *reset_sync/u_sync/*
 
 # CLOCK TREE
-export CTS_ARGS = -max_skew 30 -max_sink_slew 60
+# Sign-off allows 60 ps at the clock pins at the typical corner. With a tree built for 60 ps a
+# register reached 64.5 ps there, on a leaf that also clocked an SRAM (top_route_5).
+export CTS_ARGS = -max_skew 30 -max_sink_slew 50
+# Every SRAM takes its clock through a buffer of its own beside its pin.
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(UPB_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(UPB_SCRIPTS)/top_post_cts.tcl
@@ -71,6 +75,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export PRE_GLOBAL_ROUTE_TCL = $(UPB_SCRIPTS)/top_grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
 export ECO_HOLD_MARGIN = 10
+# Sign-off read 345 ps on a BUFx2's long wire to an SRAM input, over Liberty's 320 ps, where the
+# flow read it within the limit (top_route_5).
+export ECO_MAX_SLEW = 290
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(UPB_SCRIPTS)/layer_rc.tcl
