@@ -77,17 +77,26 @@ namespace eval geometry {
 
   # OVER THE TILES
   # The top routes over a tile on M7 only. The tile's abstract keeps its real shapes near the edge,
-  # so that its pins can be reached, and the rest of M1 to M6 over it is blocked here.
-  set ring 0.5
+  # so that its pins can be reached, and the rest of M1 to M6 over it is blocked here, but for a
+  # ring of 0.5 um. On M5 the ring is open only along the pin edge, and only as deep as the pins
+  # (0.084 um) and the end-of-line keep-out below them (0.031 um): with the full ring the router
+  # ran M5 wires inside the tile to reach the pins, and the sign-off checker found 1,436
+  # end-of-line keep-out markers at the pins' ends (top_route_5).
+  set margin [expr {round(0.5 * $dbu)}]
+  set pin_ring [expr {round(0.12 * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "upb_tile"} continue
     set box [$inst getBBox]
-    set margin [expr {round($ring * $dbu)}]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
+    foreach layer {M1 M2 M3 M4 M6} {
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
         [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
     }
+    # The ports face the band: north at R0, south in the flipped row.
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] eq "R0"} { set y1 [expr {$y1 - $pin_ring}] } else { set y0 [expr {$y0 + $pin_ring}] }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [$box xMin] $y0 [$box xMax] $y1
   }
 
   # KEEP-OUT
