@@ -100,9 +100,9 @@ make target of an own test.
      - The 256x128 macros stand in the west strip, and the node store row leaves logic rows
        above and below.
      - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
-       in :doc:`plan` (run top_route_1: no net crosses a 256x128 macro, the fullest layer over
-       any column is at 34%). The top's global route still ends with overflow around the
-       crossbar (5,772 tracks in top_route_3), none of it over a macro column (open)
+       in :doc:`plan` (run top_route_10: no net crosses a 256x128 macro, the fullest layer over
+       any column is at 41%, M6 over node store macro 3). The top's global route still ends
+       4 tracks over, over no macro column (open)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.

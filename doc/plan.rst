@@ -72,9 +72,11 @@ Clocking
 * Tiles see core_clk only. The top's tree is balanced against the tiles' insertion delay: the
   tiles' clock pins get the clock about 300 ps before the top's registers (about 620 ps at the
   slow corner), which is what the tiles' own trees take.
-* The SRAMs' clock pins are taken off before the tree is built and hung afterwards on the
-  nearest ungated net of the register tree, so that they are clocked with the registers that
-  drive and capture them rather than on a tree of their own.
+* The SRAMs' clock pins are taken off before the tree is built, so that they are clocked with
+  the registers that drive and capture them rather than on a tree of their own. Afterwards each
+  SRAM takes the place of a leaf buffer: a buffer of its own beside the pin hangs on the net
+  that feeds the nearest ungated leaf. Hung on a leaf directly, an SRAM slowed that leaf's
+  registers' clock edges past sign-off's 60 ps (run top_route_5).
 * The cfg_clk tree, with under 200 registers, is short. Buffers at its root delay it until its
   mean arrival at the slow corner is within 20 ps of core_clk's, because the two clocks are
   timed together and a gap would cost hold buffers on every path between them.
@@ -234,7 +236,9 @@ Floorplan
 The floorplan follows the data flow from west to east.
 
 * Top: a strip along the west edge holds the ingress, the scoreboard, the four 256x128 macros
-  with their pins facing east, and the dispatcher. A band runs east from it through the middle
+  with their pins facing east, and the dispatcher. The north bank of each pair is turned round
+  (R180), so that its pins, which gather at one end of the pin edge, face the band as the south
+  bank's do. A band runs east from it through the middle
   of the die with the node store as one row of ten 256x64 macros in pairs that face a shared
   pin channel, logic rows above and below them for the east-west wiring, the crossbar at the
   band's center and the packer at the east end.
@@ -268,7 +272,10 @@ two rows of six with 10 um channels and tile 11 moved south below the keep-out. 
 100 um at first: global routing then overflowed by 28,000 tracks around the crossbar at the
 band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are blocked over the
 tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
-shapes so that the edge pins can be reached.
+shapes so that the edge pins can be reached. On M5 that ring is only 0.12 um deep and only along
+the port edge: it holds the pins (0.084 um) and the end-of-line keep-out at their ends, and the
+router can no longer run M5 inside a tile to reach a pin from below (1,436 keep-out markers at
+sign-off in top_route_5).
 
 Global routing of the top counts every track of M4 to M7 and keeps back 0.15 of M2, against the
 platform's 0.25 on every layer. No cell pin stands on M4 to M7, and the tiles' shapes there are
@@ -276,16 +283,17 @@ obstructions already. With the stock adjustment the route ended 344 tracks over 
 horizontal layers of the band, mostly where the tiles' pins turn into it, and the detailed
 router still found free tracks on every such edge. The router's noise cures on nets over the
 tiles are off (tools/README.rst), since they added 30,487 buffers at global route. The route
-now ends 2 tracks over on 2 gcell edges beside the mouth of the channel between tiles 2 and 3,
-where it ended 5,772 tracks over in top_route_3 (runs/top_route_5.rst). Soft blockages over
-the mouths of all channels cost 85 ps of setup at global route and were dropped.
+ended 2 tracks over in top_route_5, none in top_route_8 once the north table macros faced the
+band, and 4 in top_route_10 with M5 closed over the tiles, against 5,772 in top_route_3
+(runs/top_route_5.rst, runs/top_route_10.rst). Soft blockages over the mouths of all channels
+cost 85 ps of setup at global route and were dropped.
 
 Routing tracks over the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A macro column is the macro's placed footprint. The macros block M1 to M4, so nets cross a
 column east-west on M6 and north-south on M5 and M7, on the tracks that the supply straps
-leave. scripts/check_tracks.py counts, on the routed top of run top_route_1, the usable
+leave. scripts/check_tracks.py counts, on the routed top of run top_route_10, the usable
 tracks and the nets whose wires cross a column's whole extent on each layer.
 
 .. list-table::
@@ -296,21 +304,21 @@ tracks and the nets whose wires cross a column's whole extent on each layer.
      - M5 north-south
      - M7 north-south
    * - node store, fullest of the ten
-     - 135 / 560 (macro 6)
-     - 111 / 327 (macro 7)
-     - 50 / 242 (macro 1)
+     - 231 / 560 (macro 3)
+     - 94 / 329 (macro 4)
+     - 56 / 242 (macro 1)
    * - node store, emptiest of the ten
-     - 34 / 560 (macro 4)
-     - 18 / 329 (macro 0)
-     - 3 / 224 (macro 9)
+     - 13 / 560 (macro 9)
+     - 16 / 329 (macro 9)
+     - 8 / 224 (macro 9)
    * - node table and particle buffer (four 256x128)
      - 0 / 1121 to 1128
      - 0 / 322 to 329
      - 0 / 224
 
 No net crosses the four 256x128 macros in the west strip, and the fullest layer over any
-column uses 34% of its tracks. The node store row is crossed north-south as well as east-west,
-which the first floorplan did not foresee.
+column uses 41% of its tracks (34% in top_route_1). The node store row is crossed north-south
+as well as east-west, which the first floorplan did not foresee.
 
 Power grid
 ----------

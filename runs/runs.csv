@@ -33,3 +33,8 @@ top_route_3,6164e2e,upb_top,route,1.8,0.0,10.1,5772 tracks,0,,
 top_route_4,worktree,upb_top,route,1.9,0.0,13.3,2250 tracks,0,13384.6,94979
 top_grt_mouths,worktree,upb_top,grt,-85.3,-2649.7,14.5,2 tracks,,,
 top_route_5,ee54dd3,upb_top,route,2.6,0.0,10.2,2 tracks,0,13262.7,93658
+top_route_6,worktree,upb_top,route,2.2,0.0,10.2,10 tracks,0,,
+top_route_7,worktree,upb_top,route,2.2,0.0,10.2,10 tracks,0,,
+top_route_8,e5ce9f3,upb_top,route,30.7,0.0,11.7,0 tracks,0,12949.3,87476
+top_route_9,worktree,upb_top,route,,,,16 tracks,222,,
+top_route_10,588882f,upb_top,route,21.6,0.0,11.4,4 tracks,0,12844.0,87757
