@@ -115,6 +115,9 @@ endef
 $(eval $(call level_rules,upb_tile,,))
 $(eval $(call level_rules,upb_top,$(TILE_LEF) $(SRAM_LIBS),$(TILE_SLOW_LIB)))
 
+# The stock flow reads the libraries from its first stage on.
+$(upb_top_RESULTS)/1_synth.odb: $(SRAM_LIBS)
+
 $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_RESULTS)/$(VIEWS_STAGE).odb \
 		flow/scripts/write_views.tcl constraints/upb_tile.func.sdc
 	mkdir -p $(TILE_VIEWS)
