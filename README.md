@@ -10,42 +10,40 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: the tile is signed off; the top is routed and not signed off.** Both levels go from
-RTL to a merged GDS in the flow. The tile passes the whole sign-off run (SIGNOFF PASS, run
-tile_route_2, commit 848304e with the benches of 763bb49). The top's whole sign-off of its
-third layout (top_route_3) fails setup by 38.3 ps at SS, from the result port's rs_tready into
-the packer's result register; every check that had reported by the time of this landing passed
-otherwise, and clocks, routing, drc, gatesim and mutants had not reported yet
-(runs/top_route_3.rst). The RTL is frozen at commit 02c2df4. Figures below come from runs
-tile_route_2 and top_route_3 (commit 6164e2e for the top) unless a row names another run.
+**Status: the tile is signed off; the top is routed and not signed off.** Both levels go from RTL to a merged GDS in the flow. The tile passes
+the whole sign-off run (SIGNOFF PASS, 28 checks, layout tile_route_2 with the RTL of commit
+2fd992e). The top's whole sign-off of top_route_10 passes every check that had reported at this landing (setup and hold in both modes at SS and FF, clocks, electrical, IR, power, LVS, RTL comparison, equiv, gatesim, coverage, crossings, sdc) except routing: 1,450 end-of-line keep-out markers at the ends of the tiles' M5 port pins. drc, mutants and the record had not reported (runs/signoff/upb_top.txt). The RTL is frozen at commit 02c2df4; commits 956e772 and 2fd992e changed
+only the tile's assertions and left both netlists byte for byte the same. Figures below come
+from runs tile_route_2 and top_route_10 (the top's flow at commit 588882f) unless a row names
+another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
-| sign-off, top | SIGNOFF PASS | not signed off: setup -38.3 ps at SS, rs_tready into the packer (117 endpoints, TNS -2.94 ns); hold, crossings, electrical, power and RTL comparison pass; see runs/top_route_3.rst for what had not reported | top_route_3 |
+| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
+| sign-off, top | SIGNOFF PASS | not signed off: routing fails on 1,450 end-of-line keep-out markers at the tiles' M5 pins; slack, clocks, electrical, IR, power, LVS, RTL and gatesim pass; drc and mutants not reported at landing | top_route_10 |
 | setup at placement, tile | WNS no worse than -43 ps | -72.1 ps before the tree (+25.6 ps in tile_place_11, before the floorplan changes for routing) | tile_route_2 |
-| setup at placement, top | WNS no worse than -43 ps | -250.0 ps, TNS -37.1 ns (missed; -108.5 ps in top_route_1) | top_route_3 |
-| setup, routed top, the flow's extraction | 851 ps | +1.8 ps, hold +10.1 ps after the ECO | top_route_3 |
-| flat timing, top with all tiles' parasitics | no negative slack | SS setup -12.5 ps (TNS -0.41 ns), hold +21.0 ps; FF setup +179.7 ps, hold +10.1 ps (SS missed) | make flat-timing, top_route_3 |
+| setup at placement, top | WNS no worse than -43 ps | -19.2 ps, TNS -23.5 ps (-250.0 ps in top_route_3) | top_route_10 |
+| setup, routed top, the flow's extraction | 851 ps | +21.6 ps, hold +11.4 ps after the ECO | top_route_10 |
+| flat timing, top with all tiles' parasitics | no negative slack | SS setup +1.75 ps, hold +35.4 ps; FF setup +226.3 ps, hold -0.1 ps at one input port against the mean of all registers (every path between registers meets, +20.4 ps in the tiles) | make flat-timing, top_route_10 |
 | tile retires an eight-child node or full leaf | 256 cycles (budget 224) | 237 (eight-child node), 212 (full leaf) | upb_tile_tb, test=workload |
 | sustained rate, node interval x tiles | 256 cycles | 19.0 x 12 = 228 | upb_top_tb, test=workload |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.7% | sign-off coverage |
 | tiles | 7 to 12 | 12 | upb_pkg |
-| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,115 top (synthesized) | synthesis |
+| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,115 top (synthesized); 87,757 top cells routed, 12,548 of them hold buffers | synthesis, top_route_10 |
 | tile starting utilization | 64% | 64% (71.7% of cell area routed) | tile_route_2 |
-| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 300.8 um (1.22:1), 40 x 40 um, 10 um | top_route_1, floorplan check |
+| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 300.8 um (1.22:1), 40 x 40 um, 10 um | floorplan check |
 | pin sides | streams west, results east, AXI4-Lite south | as required | floorplan check |
 | signal layers | tile M6, top M7, M8/M9 power only | as required, routed | sign-off routing |
-| SLVT share | at most 35% | 8.9% tile, 17.6% top | target check, routed |
+| SLVT share | at most 35% | 8.9% tile, 5.9% top | target check, routed |
 | hold buffers | under 7% of tile cell area | 5.50% | target check, tile_route_2 |
 | register file | one region, pipes beside it | one fence, pipes west and east | target check |
 | register-file read net | at most 35 um | 29.8 um routed (23.0 um half-perimeter at placement) | target check, tile_route_2 |
-| routing tracks over macro columns | crossing nets within tracks | fullest layer at 33%, nothing over the 256x128 macros | track check, top_route_3 |
-| static IR drop | 0.6% tile, 2.4% top | tile passes; top passes (top_route_2) | sign-off ir |
-| global routing overflow | none before detailed routing | tile about 20 gcell edges one track over; top 5,772 tracks on 5,295 gcell edges (missed; 1,187 in top_route_1) | tile_route_2, top_route_3 |
-| RTL freeze | named commit | 02c2df4 | doc/plan.rst, runs/freeze.rst |
+| routing tracks over macro columns | crossing nets within tracks | fullest layer at 41% (M6 over node store macro 3), nothing over the 256x128 macros | track check, top_route_10 |
+| static IR drop | 0.6% tile, 2.4% top | tile passes; top passes | sign-off ir |
+| global routing overflow | none before detailed routing | tile about 20 gcell edges one track over; top 4 tracks on 4 gcell edges (missed; none in top_route_8, 5,772 in top_route_3) | tile_route_2, top_route_10 |
+| RTL freeze | named commit | 02c2df4, assertions changed since (RTL of record 2fd992e) | doc/plan.rst, runs/freeze.rst |
 | equivalence, routed netlists against the RTL | proven | both levels proven | make equiv |
 | testbenches | pass | both pass, mutants pass their bars at both levels | sign-off function checks |
 
@@ -69,25 +67,31 @@ Closed:
 
 Open, each listed in signoff/pending with its figure:
 
-* The top's placement misses the bar of -43 ps (-250.0 ps in top_route_3, -108.5 ps in
-  top_route_1): the crossbar's return registers are fed from the node store's far macros, and
-  placement leaves these wires slow. After the tree, its repair and the ECO on the routed
-  design the flow reads +1.8 ps. Fences for the crossbar's return logic and arbiters did not
-  help (runs/top_place_6.rst to top_place_12.rst); a taller band brought the most.
-* The top's whole sign-off misses setup by 38.3 ps at SS, and flat timing with all twelve
-  tiles in place by 12.5 ps, both into the packer's result register: the result port's
-  rs_tready enables all 128 bits of it within the port's 425 ps.
-* The top's global route ends with 5,772 tracks of overflow around the crossbar (1,187 in
-  top_route_1, before the repairs that met timing), against the rule of none before detailed
-  routing; detailed routing clears it with no violations.
-* The tile misses the placement bar (-72.1 ps) before its tree and repair, and meets timing at
-  sign-off (+8.3 ps).
+* The top's placement reads -19.2 ps (top_route_10), within the specification's bar of -43 ps;
+  it is listed because the placement check fails on any negative slack. The tile misses that
+  bar (-72.1 ps) before its tree and repair, and meets timing at sign-off (+8.3 ps).
+* Flat timing with all twelve tiles in place misses hold by 0.1 ps at FF at one input port,
+  nd_tdata[24] into the ingress: it takes the port budgets from the mean clock arrival of all
+  registers, the tiles' included, which at FF lies about 60 ps before the top's registers.
+  Sign-off measures the ports against the top's registers. Every path between registers meets.
+* The top's routing check: 1,450 end-of-line keep-out markers at the lower ends of the tiles'
+  M5 port pins, against the tiles' own edge shapes in the abstract. Closing M5 over the tiles
+  but for the pins' depth did not change them; the cause is not found yet.
+Open without a pending row:
+
+* Both levels end global routing a few tracks over, against the rule of none before detailed
+  routing: the tile about 20 gcell edges one track over along its register-file entry columns,
+  the top 4 tracks on 4 edges (none in top_route_8, before M5 was closed over the tiles; 5,772
+  in top_route_3). Detailed routing clears them with no violations. The trials are in
+  runs/top_route_5.rst and runs/top_route_10.rst.
 
 Known weaknesses: a few mutants survive at each level (listed in the sign-off reports); the
 unit tests of the crossbar and the registers run in Verilator because the team simulator did
 not serve for them (tools/README.rst); two SRAMs in the west strip find no ungated clock net
 within 88 um and hang one buffer higher in the tree to make up for the wire; useful skew in
-the top's tree was tried once without a visible effect and is not used.
+the top's tree was tried once without a visible effect and is not used; hold buffers are 14%
+of the top's cells, most of them on the crossbar's data and scan inputs, and were not traced
+further.
 
 ## Building and testing
 
@@ -98,7 +102,7 @@ levels through the flow to their GDS (`make layouts`), and runs early sign-off o
 DEFs, the placement slack check, the floorplan check, the scan shift check on the routed
 netlists, the target and track checks, the bump check, the equivalence proof of both routed
 netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
-A clean clone of commit 9fedbb3 passed it in 46 minutes on this machine.
+A clean clone of commit 731fb99 passed it in 37 minutes on this machine.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of each, one at a time, and then
 every own check. The sign-off command (`signoff`, version 1.6d on this machine) is the
