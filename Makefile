@@ -37,6 +37,7 @@ signoff: layouts
 unit-tests:
 	$(MAKE) -C tests/fpu test COUNT=100000
 	tests/model/run.sh build/model_check
+	python3 tests/abstract/run_abstract.py
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
 	scripts/run_unit.sh xbar upb_xbar_tb tests/xbar/files.f "^BENCH PASS" \
 	  "+test=latency +seed=1" "+test=fairness +seed=2" "+test=random +seed=3" "+test=reset +seed=4"

@@ -119,13 +119,14 @@ $(eval $(call level_rules,upb_top,$(TILE_LEF) $(SRAM_LIBS),$(TILE_SLOW_LIB)))
 $(upb_top_RESULTS)/1_synth.odb: $(SRAM_LIBS)
 
 $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_RESULTS)/$(VIEWS_STAGE).odb \
-		flow/scripts/write_views.tcl constraints/upb_tile.func.sdc
+		flow/scripts/write_views.tcl constraints/upb_tile.func.sdc flow/scripts/abstract_pins.py
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typical; do \
 	  VIEWS_CORNER=$$corner VIEWS_ODB=$< VIEWS_DIR=$(TILE_VIEWS) VIEWS_SDC=constraints/upb_tile.func.sdc \
 	    VIEWS_SPEF=$(if $(filter 6_final,$(VIEWS_STAGE)),$(upb_tile_RESULTS)/6_final.spef) \
 	    $(call pnr_script,flow/scripts/write_views.tcl) > $(TILE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+	python3 flow/scripts/abstract_pins.py $(TILE_VIEWS)/upb_tile.raw.lef $(TILE_LEF)
 
 upb_tile-views: $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF)
 .PHONY: upb_tile-views

@@ -33,6 +33,7 @@ write_timing_model -library_name upb_tile_$corner $::env(VIEWS_DIR)/upb_tile_$co
 if {$corner eq "slow"} {
   # Closed over the whole die, the layers would also cover the edge pins, which the top's router
   # then cannot reach. The real shapes stay, unbloated, within half a micron of the edge, and the
-  # top blocks M1 to M6 over the rest of the tile itself.
-  write_abstract_lef -bloat_factor 0 -edge_detail 0.5 $::env(VIEWS_DIR)/upb_tile.lef
+  # top blocks M1 to M6 over the rest of the tile itself. abstract_pins.py then gives the pins
+  # their own metal from among these shapes.
+  write_abstract_lef -bloat_factor 0 -edge_detail 0.5 $::env(VIEWS_DIR)/upb_tile.raw.lef
 }
