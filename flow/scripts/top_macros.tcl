@@ -70,6 +70,19 @@ namespace eval geometry {
     set low [expr {$column == $per_row - 2 ? $moved_y : $band_top}]
     clear_rows $x0 $low $x1 $die_height
   }
+  # The tiles' ports and the channel's wires meet at each channel's mouth in the band, where
+  # global routing stayed 4 tracks over after the repairs (top_route_10, x 205 to 222 um, up to
+  # 8 um above the south row). Soft blockages keep the global placer's cells out of the mouths;
+  # repair and legalization may still use them.
+  set mouth_depth 8.0
+  set mouth_side 6.0
+  for {set column 0} {$column < $per_row - 1} {incr column} {
+    set x0 [expr {$strip_width + $column * ($tile_width + $channel) + $tile_width - $mouth_side}]
+    set x1 [expr {$x0 + $channel + 2 * $mouth_side}]
+    set low [expr {$column == $per_row - 2 ? $moved_y : $band_top}]
+    create_blockage -soft -region [list $x0 $band_bottom $x1 [expr {$band_bottom + $mouth_depth}]]
+    create_blockage -soft -region [list $x0 [expr {$low - $mouth_depth}] $x1 $low]
+  }
   for {set pair 0} {$pair < 4} {incr pair} {
     set x0 [expr {[lindex [store_place [expr {2 * $pair + 1}]] 0] + $store_width}]
     clear_rows $x0 $store_y [expr {$x0 + $pair_gap}] [expr {$store_y + $store_height}]
@@ -80,8 +93,7 @@ namespace eval geometry {
   # so that its pins can be reached, and the rest of M1 to M6 over it is blocked here, but for a
   # ring of 0.5 um. On M5 the ring is open only along the pin edge, and only as deep as the pins
   # (0.084 um) and the end-of-line keep-out below them (0.031 um): with the full ring the router
-  # ran M5 wires inside the tile to reach the pins, and the sign-off checker found 1,436
-  # end-of-line keep-out markers at the pins' ends (top_route_5).
+  # ran M5 wires inside the tile to reach the pins (top_route_5).
   set margin [expr {round(0.5 * $dbu)}]
   set pin_ring [expr {round(0.12 * $dbu)}]
   foreach inst [$block getInsts] {
