@@ -18,3 +18,9 @@ unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # Functional mode gives the reset pins no input delay, while shift mode clocks them with core_clk
 # at no delay, so the layout takes that hold check from shift mode.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {core_rst_n cfg_rst_n}]
+
+# Flat timing across the hierarchy takes the ports' reference from every register, the tiles'
+# included, and at FF read hold at nd_tdata[24] 0.1 ps short (top_route_10), where the layout
+# repairs hold to a margin of 10 ps against the top's registers alone. The layout keeps 10 ps
+# more hold on the core clock's data inputs.
+set_input_delay {*}$core -min -10 [concat $stream_in $result_in]
