@@ -1,20 +1,4 @@
 #!/usr/bin/env python3
-"""Give a block abstract's pins all of their own metal on the pin's layer.
-
-The abstract keeps the block's real shapes near its edge as obstructions, the pins' own wires
-among them: a copy of each pin shape, and the stub that the block's router ran past the pin's
-inner end. The top's checker then takes that metal for another net's, and marks the corners of
-the copy and of the stub inside the pin's end-of-line keep-out (1,450 Lef58EolKeepOut markers on
-M5 in top_route_10). Metal that overlaps a pin shape, or shares a stretch of its edge, on the same
-layer is the pin's net, so each such obstruction becomes part of that pin here. Supply pins keep
-their rails and straps as obstructions, since the top joins them by its own grid.
-
-The script fails on what it cannot place: an obstruction that touches the shapes of two pins (a
-short in the block), one that is larger than a wire stub (the closed interior of a layer), or a
-LEF structure that it does not read.
-
-Usage: abstract_pins.py RAW.lef OUT.lef
-"""
 import re
 import sys
 
@@ -94,6 +78,11 @@ def read(lines):
     return pins, port_ends, obs
 
 
+# The abstract keeps the tile's shapes near its edge as obstructions, the pins' own wires among
+# them: a copy of each pin and the stub past its inner end. The top's checker took that metal
+# for another net's, and marked its corners inside the pins' end-of-line keep-out (1,450
+# Lef58EolKeepOut markers, top_route_10). Same-layer metal that overlaps a signal pin, or shares
+# a stretch of its edge, is that pin's net, so it moves into the pin.
 def main():
     if len(sys.argv) != 3:
         fail('usage: abstract_pins.py RAW.lef OUT.lef')

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cases for flow/scripts/abstract_pins.py on small abstracts: the pin's own metal moves into the
-pin, supply pins keep their obstructions, and each bad input stops the script."""
 import os
 import subprocess
 import sys
