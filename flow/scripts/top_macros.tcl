@@ -70,19 +70,6 @@ namespace eval geometry {
     set low [expr {$column == $per_row - 2 ? $moved_y : $band_top}]
     clear_rows $x0 $low $x1 $die_height
   }
-  # The tiles' ports and the channel's wires meet at each channel's mouth in the band, where
-  # global routing stayed 4 tracks over after the repairs (top_route_10, x 205 to 222 um, up to
-  # 8 um above the south row). Soft blockages keep the global placer's cells out of the mouths;
-  # repair and legalization may still use them.
-  set mouth_depth 8.0
-  set mouth_side 6.0
-  for {set column 0} {$column < $per_row - 1} {incr column} {
-    set x0 [expr {$strip_width + $column * ($tile_width + $channel) + $tile_width - $mouth_side}]
-    set x1 [expr {$x0 + $channel + 2 * $mouth_side}]
-    set low [expr {$column == $per_row - 2 ? $moved_y : $band_top}]
-    create_blockage -soft -region [list $x0 $band_bottom $x1 [expr {$band_bottom + $mouth_depth}]]
-    create_blockage -soft -region [list $x0 [expr {$low - $mouth_depth}] $x1 $low]
-  }
   for {set pair 0} {$pair < 4} {incr pair} {
     set x0 [expr {[lindex [store_place [expr {2 * $pair + 1}]] 0] + $store_width}]
     clear_rows $x0 $store_y [expr {$x0 + $pair_gap}] [expr {$store_y + $store_height}]
