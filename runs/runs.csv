@@ -38,3 +38,6 @@ top_route_7,worktree,upb_top,route,2.2,0.0,10.2,10 tracks,0,,
 top_route_8,e5ce9f3,upb_top,route,30.7,0.0,11.7,0 tracks,0,12949.3,87476
 top_route_9,worktree,upb_top,route,,,,16 tracks,222,,
 top_route_10,588882f,upb_top,route,21.6,0.0,11.4,4 tracks,0,12844.0,87757
+top_route_11,7862fa1,upb_top,grt,,,,8 tracks,,,
+top_route_12,0ec5c1e,upb_top,route,1.6,0.0,10.6,1 track,0,12960.2,87767
+tile_route_3,worktree,upb_tile,route,0.7,0.0,8.3,1 edge,0,,
