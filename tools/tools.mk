@@ -20,6 +20,11 @@ upb_top_PNR_VARS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/$(upb_top_PNR_HOOKS)
 # $(call pnr_script,SCRIPT)
 pnr_script = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1)
 
+# Overflow that the router's last global route of a level left for detailed routing.
+# $(call route_overflow,LEVEL)
+route_overflow = python3 tools/route_overflow.py $(1) build/$(1)/logs/asap7/$(1)/base/5_1_grt.log
+ROUTE_OVERFLOW_TEST := python3 tools/route_overflow.py --self-test
+
 # SIMULATION AND EQUIVALENCE
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
