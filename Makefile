@@ -9,13 +9,13 @@ CI_OUT := build/ci
 CHECK_NETLISTS := build/checks/netlists
 
 .PHONY: test signoff layouts function unit-tests schedule-check early flow-slack reset-check scan-check \
-	target-check bumps-check flat-timing
+	target-check bumps-check flat-timing overflow-check
 
 # CI
 # The README's test command. Everything it needs is rebuilt from the checkout: both levels go
 # through detailed routing to their GDS.
-test: function unit-tests schedule-check reset-check layouts flow-check early flow-slack scan-check \
-	target-check bumps-check equiv flat-timing
+test: function unit-tests schedule-check reset-check layouts flow-check early flow-slack overflow-check \
+	scan-check target-check bumps-check equiv flat-timing
 
 # Both levels to their GDS, and the tile's views for the top.
 layouts: upb_tile-final upb_tile-views upb_top-final
@@ -31,13 +31,15 @@ function:
 signoff: layouts
 	$(SIGNOFF) run signoff/upb_tile.toml --out build/signoff/upb_tile
 	$(SIGNOFF) run signoff/upb_top.toml -j 4 --out build/signoff/upb_top
-	$(MAKE) reset-check flow-check early flow-slack scan-check target-check bumps-check equiv flat-timing
+	$(MAKE) reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check equiv \
+	  flat-timing
 
 # UNIT TESTS
 unit-tests:
 	$(MAKE) -C tests/fpu test COUNT=100000
 	tests/model/run.sh build/model_check
 	python3 tests/abstract/run_abstract.py
+	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
 	scripts/run_unit.sh xbar upb_xbar_tb tests/xbar/files.f "^BENCH PASS" \
 	  "+test=latency +seed=1" "+test=fairness +seed=2" "+test=random +seed=3" "+test=reset +seed=4"
@@ -112,6 +114,11 @@ early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
 
 flow-slack: upb_tile-timing upb_top-timing
 	python3 scripts/check_flow.py --pending signoff/pending upb_tile:build/upb_tile upb_top:build/upb_top
+
+# Detailed routing must start from a global route without overflow.
+overflow-check: $(upb_tile_RESULTS)/5_1_grt.odb $(upb_top_RESULTS)/5_1_grt.odb
+	python3 scripts/pending_gate.py signoff/pending flow_upb_tile_grt_overflow -- $(call route_overflow,upb_tile)
+	python3 scripts/pending_gate.py signoff/pending flow_upb_top_grt_overflow -- $(call route_overflow,upb_top)
 
 # PICTURES
 # The README's layout pictures, from the routed DEF of each level.
