@@ -24,6 +24,7 @@ upb_tile_PLACE := flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl
 upb_top_FLOORPLAN := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl \
 	flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl
 upb_tile_CTS := flow/scripts/post_cts.tcl
+upb_tile_GRT := flow/scripts/tile_grt_layers.tcl
 upb_tile_ROUTE := flow/scripts/route_eco.tcl
 upb_top_GRT := flow/scripts/top_grt_layers.tcl
 upb_top_ROUTE := flow/scripts/route_eco.tcl

@@ -57,6 +57,7 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(UPB_SCRIPTS)/tile_grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
 export ECO_HOLD_MARGIN = 10
 
