@@ -52,9 +52,27 @@ proc chain_end {block port net} {
     $input disconnect
     $input connect $net
   } else {
+    # A tied output has no port buffer, so the last flop gets one here, of the cell that the other
+    # outputs have. Without it the port hangs on the flop's functional net.
     set old $port_net
     $bterm disconnect
-    $bterm connect $net
+    set master NULL
+    foreach other [$block getBTerms] {
+      if {[$other getIoType] ne "OUTPUT" || [$other getNet] eq "NULL"} continue
+      set source [driver_of [$other getNet]]
+      if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+        set master [[$source getInst] getMaster]
+        break
+      }
+    }
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_port]
+    [$buffer findITerm Y] connect $output
+    $bterm connect $output
   }
   if {$old eq "NULL"} return
   set tie [driver_of $old]
@@ -174,3 +192,6 @@ foreach {clock indexes} $chains {
     utl::info FLW 906 "Scan chain $chain on $clock: [llength $ordered] flops."
   }
 }
+
+# The chain ends' buffers need their supplies.
+global_connect
