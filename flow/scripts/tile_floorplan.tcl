@@ -57,9 +57,17 @@ dict set regions u_fadd [fence $block fadd [module_cells $block u_fadd] [list $x
 # The unit stands south-east of the file, beside the sequencer that starts it and below the port 5
 # register on the file's east edge. Left free, its logic settled south of the fences and its result
 # register north of them, so that its last cycle crossed the file twice.
-set x_middle [expr {([$core xMin] + [$core xMax]) / 2 / [$site getWidth] * [$site getWidth]}]
-dict set regions u_fiter [fence $block fiter [module_cells $block u_fiter] \
-  [list $x_middle [$core yMin] [$core xMax] $y0] EXCLUSIVE]
+# Its fence is sized for its own cells at ITERATIVE_UTILIZATION, and the sequencer takes the rest of
+# the band, so that the sequencer's placement padding fits.
+set iterative [module_cells $block u_fiter]
+set iterative_area 0.0
+foreach inst $iterative {
+  set master [$inst getMaster]
+  set iterative_area [expr {$iterative_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set iterative_width [expr {$iterative_area / ($::env(ITERATIVE_UTILIZATION) / 100.0) * $dbu * $dbu / ($y0 - [$core yMin])}]
+set x_iterative [expr {int([$core xMax] - $iterative_width) / [$site getWidth] * [$site getWidth]}]
+dict set regions u_fiter [fence $block fiter $iterative [list $x_iterative [$core yMin] [$core xMax] $y0] EXCLUSIVE]
 
 # GLUE
 # Synthesis optimizes across module borders and leaves some of the joining cells at the top level,

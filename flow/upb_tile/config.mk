@@ -27,6 +27,7 @@ export CORE_MARGIN = 0
 export REGFILE_UTILIZATION = 64
 export MUL_STRIP = 8
 export ADD_STRIP = 5
+export ITERATIVE_UTILIZATION = 64
 export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_floorplan.tcl
 export PDN_TCL = $(UPB_SCRIPTS)/tile_pdn.tcl
@@ -41,6 +42,7 @@ export PLACE_PINS_ARGS = -corner_avoidance 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_TCL = $(UPB_SCRIPTS)/tile_place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPB_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
 export SCAN_PIN_EDGE = north
