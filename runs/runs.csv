@@ -38,3 +38,4 @@ top_route_7,worktree,upb_top,route,2.2,0.0,10.2,10 tracks,0,,
 top_route_8,e5ce9f3,upb_top,route,30.7,0.0,11.7,0 tracks,0,12949.3,87476
 top_route_9,worktree,upb_top,route,,,,16 tracks,222,,
 top_route_10,588882f,upb_top,route,21.6,0.0,11.4,4 tracks,0,12844.0,87757
+tile_route_4,816f351,upb_tile,route,20.9,0.0,14.9,0 edges,0,2557.9,
