@@ -40,4 +40,5 @@ top_route_9,worktree,upb_top,route,,,,16 tracks,222,,
 top_route_10,588882f,upb_top,route,21.6,0.0,11.4,4 tracks,0,12844.0,87757
 top_route_11,7862fa1,upb_top,grt,,,,8 tracks,,,
 top_route_12,0ec5c1e,upb_top,route,1.6,0.0,10.6,1 track,0,12960.2,87767
-tile_route_3,worktree,upb_tile,route,0.7,0.0,8.3,1 edge,0,,
+tile_route_3,0b56774,upb_tile,route,0.7,0.0,8.3,1 edge,0,,
+tile_route_4,816f351,upb_tile,route,20.9,0.0,14.9,0 edges,0,2557.9,
