@@ -96,6 +96,19 @@ namespace eval geometry {
     set y1 [$box yMax]
     if {[$inst getOrient] eq "R0"} { set y1 [expr {$y1 - $pin_ring}] } else { set y0 [expr {$y0 + $pin_ring}] }
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [$box xMin] $y0 [$box xMax] $y1
+
+    # The tile's router drops V4 onto its pins at the edge, and the abstract has no cuts. M4 is
+    # closed along the port edge and 0.1 um beyond it, so that no V4 of the top comes near them
+    # (8 V4.S.1-2-3 markers at the pins in top_route_12).
+    set beyond [expr {round(0.1 * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+      set y0 [expr {[$box yMax] - $margin}]
+      set y1 [expr {[$box yMax] + $beyond}]
+    } else {
+      set y0 [expr {[$box yMin] - $beyond}]
+      set y1 [expr {[$box yMin] + $margin}]
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] [$box xMin] $y0 [$box xMax] $y1
   }
 
   # KEEP-OUT
