@@ -22,7 +22,8 @@ upb_tile_FLOORPLAN := flow/scripts/tile_outline.tcl flow/scripts/tile_floorplan.
 	flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl
 upb_tile_PLACE := flow/scripts/tile_pins.tcl flow/scripts/tile_place_padding.tcl flow/scripts/scan_stitch.tcl
 upb_top_FLOORPLAN := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl \
-	flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl
+	flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl \
+	flow/scripts/top_pdn_vias.tcl
 upb_tile_CTS := flow/scripts/post_cts.tcl
 upb_tile_GRT := flow/scripts/tile_grt_layers.tcl
 upb_tile_ROUTE := flow/scripts/route_eco.tcl

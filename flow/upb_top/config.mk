@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(UPB_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL = $(UPB_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(UPB_SCRIPTS)/top_pdn_vias.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
