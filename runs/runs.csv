@@ -42,3 +42,6 @@ top_route_11,7862fa1,upb_top,grt,,,,8 tracks,,,
 top_route_12,0ec5c1e,upb_top,route,1.6,0.0,10.6,1 track,0,12960.2,87767
 tile_route_3,0b56774,upb_tile,route,0.7,0.0,8.3,1 edge,0,,
 tile_route_4,816f351,upb_tile,route,20.9,0.0,14.9,0 edges,0,2557.9,
+top_route_13,71f2768,upb_top,route,40.4,0.0,10.6,2 tracks,8,,
+top_route_14,9d7a683,upb_top,route,1.4,0.0,10.6,2 tracks,8,,
+top_route_15,c14c8e1,upb_top,route,1.4,0.0,10.6,2 tracks,0,12940.4,89667
