@@ -24,3 +24,6 @@ core margin.
      - 13,262.7 (93,658 cells without taps, fill and decap; 16,249.8 and 126,108 in top_route_3)
 
 The top's area holds the twelve tiles (43,566 um2), the fourteen SRAMs and the top's own cells.
+
+The later layouts keep the same outlines. tile_route_4 holds 2,557.9 um2 of standard cells
+(17,833 cells) and top_route_15 holds 12,940.4 um2 (89,667 cells).
