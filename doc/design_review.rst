@@ -83,8 +83,8 @@ make target of an own test.
      - high
      - A bit-sliced fence of about 32 x 32 um, port 5 captured at the file's edge, the
        iterative unit beside the file.
-     - scripts/check_targets.py regfile in CI on the routed tile: 29.8 um routed (23.0 um
-       half-perimeter at placement) in tile_route_2, once each scan chain took the file's
+     - scripts/check_targets.py regfile in CI on the routed tile: 24.3 um routed in
+       tile_route_4 (29.8 um in tile_route_2), once each scan chain took the file's
        flops as one run; 36.8 um in tile_place_11 came from a scan hop out of the fence
    * - DR-11
      - The band's M5/M6 straps reached M8 only through the channels, dropping about 30 mV.
@@ -101,8 +101,8 @@ make target of an own test.
        above and below.
      - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
        in :doc:`plan` (run top_route_10: no net crosses a 256x128 macro, the fullest layer over
-       any column is at 41%, M6 over node store macro 3). The top's global route still ends
-       4 tracks over, over no macro column (open)
+       any column is at 41%, M6 over node store macro 3; 33% in top_route_15). The top's
+       global route still ends 2 tracks over, over no macro column (open)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.

@@ -255,17 +255,21 @@ The floorplan follows the data flow from west to east.
 * Routing: tiles use M1 to M6 for signals. The top uses up to M7, over the tiles on M7 only.
   M8 and M9 carry only power.
 
-As routed (run tile_route_2), the tile is 42.6 x 85.3 um at 64% starting utilization, from
+As routed (run tile_route_4), the tile is 42.6 x 85.3 um at 64% starting utilization, from
 64% of the scan netlist's cell area with the height twice the width. The register file's fence
 is 29.5 x 51.8 um in the middle of the tile, filled to 64%, with each operand bit in its own
 horizontal slice: the bit's 24 entries in four columns ten sites apart in the middle, the
 multiply operand flops on the west edge and the add and port 5 flops on the east edge. The
 multiply pipe is fenced in an 8 um strip to the west and the add pipe, with about half the
-cells, in a 5 um strip to the east. The iterative unit is fenced south-east of the file and
-the sequencer takes the south-west corner. The longest read net is 23.0 um (half-perimeter at
-placement), because each scan chain takes the file's flops as one run that enters and leaves
-the fence at one edge. Global routing leaves about 20 gcell edges one track over, along the
-entry columns, and detailed routing clears them.
+cells, in a 5 um strip to the east. The iterative unit is fenced south-east of the file, in a
+fence sized for its cells at 64%, and the sequencer takes the rest of the band to the west,
+with a site of padding on each side of its cells during global placement. The longest read
+net is 24.3 um routed, because each scan chain takes the file's flops as one run that enters
+and leaves the fence at one edge. Global routing keeps back 0.10 of M4 to M6 instead of the
+platform's 0.25, since no cell pin stands there and the straps' via stacks are obstructions
+already, and it ends with no overflow (17 edges in tile_route_2, runs/tile_route_3.rst and
+runs/tile_route_4.rst). With the padding, placement reads -105.4 ps on the sequencer's own path, against -72.1 ps on
+the dispatch path in tile_route_2.
 
 The top is 366.8 x 300.8 um (1.22:1), with a west strip of 61.4 um, a band of 130 um, tiles in
 two rows of six with 10 um channels and tile 11 moved south below the keep-out. The band was
@@ -274,8 +278,11 @@ band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are bl
 tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
 shapes so that the edge pins can be reached. On M5 that ring is only 0.12 um deep and only along
 the port edge: it holds the pins (0.084 um) and the end-of-line keep-out at their ends, and the
-router can no longer run M5 inside a tile to reach a pin from below (1,436 keep-out markers at
-sign-off in top_route_5).
+router can no longer run M5 inside a tile to reach a pin from below. M4 is closed along the
+port edge and 0.1 um beyond it, because the abstract shows no cuts and the top's V4 landed
+beside the tiles' own V4 under the pins (runs/top_route_13.rst). The abstract gives each pin
+all of the tile's metal that touches it on the pin's layer, since the checker took the pins'
+own wires, written as obstructions, for another net's metal (runs/top_route_11.rst).
 
 Global routing of the top counts every track of M4 to M7 and keeps back 0.15 of M2, against the
 platform's 0.25 on every layer. No cell pin stands on M4 to M7, and the tiles' shapes there are
@@ -284,8 +291,9 @@ horizontal layers of the band, mostly where the tiles' pins turn into it, and th
 router still found free tracks on every such edge. The router's noise cures on nets over the
 tiles are off (tools/README.rst), since they added 30,487 buffers at global route. The route
 ended 2 tracks over in top_route_5, none in top_route_8 once the north table macros faced the
-band, and 4 in top_route_10 with M5 closed over the tiles, against 5,772 in top_route_3
-(runs/top_route_5.rst, runs/top_route_10.rst). Soft blockages over the mouths of all channels
+band, 4 in top_route_10 with M5 closed over the tiles, and 2 in top_route_15 on M2 above
+tile 2, against 5,772 in top_route_3 (runs/top_route_5.rst, runs/top_route_10.rst,
+runs/top_route_13.rst). Soft blockages over the mouths of all channels
 cost 85 ps of setup at global route and were dropped.
 
 Routing tracks over the macro columns
@@ -317,7 +325,8 @@ tracks and the nets whose wires cross a column's whole extent on each layer.
      - 0 / 224
 
 No net crosses the four 256x128 macros in the west strip, and the fullest layer over any
-column uses 41% of its tracks (34% in top_route_1). The node store row is crossed north-south
+column uses 41% of its tracks (34% in top_route_1, 33% in top_route_15, whose table is not
+given here). The node store row is crossed north-south
 as well as east-west, which the first floorplan did not foresee.
 
 Power grid
