@@ -22,5 +22,7 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {core_rst_n cfg_
 # Flat timing across the hierarchy takes the ports' reference from every register, the tiles'
 # included, and at FF read hold at nd_tdata[24] 0.1 ps short (top_route_10), where the layout
 # repairs hold to a margin of 10 ps against the top's registers alone. The layout keeps 10 ps
-# more hold on the core clock's data inputs.
-set_input_delay {*}$core -min -10 [concat $stream_in $result_in]
+# more hold on the stream inputs. On the result inputs that margin cost rs_tready's paths into
+# the packer four hold buffers and 4.3 ps of setup at sign-off (top_route_15), so they keep
+# the functional constraint.
+set_input_delay {*}$core -min -10 $stream_in

@@ -7,5 +7,8 @@
 if {[info exists ::env(ECO_MAX_SLEW)]} {
   set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Sign-off read setup 5.7 ps below this extraction on the top's port paths, so a level can ask
+# for a setup margin.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
