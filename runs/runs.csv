@@ -45,3 +45,4 @@ tile_route_4,816f351,upb_tile,route,20.9,0.0,14.9,0 edges,0,2557.9,
 top_route_13,71f2768,upb_top,route,40.4,0.0,10.6,2 tracks,8,,
 top_route_14,9d7a683,upb_top,route,1.4,0.0,10.6,2 tracks,8,,
 top_route_15,c14c8e1,upb_top,route,1.4,0.0,10.6,2 tracks,0,12940.4,89667
+top_route_16,8a1082e,upb_top,route,11.9,0.0,10.3,3 tracks,0,13042.5,89695

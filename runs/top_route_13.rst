@@ -1,4 +1,4 @@
-top_route_13 to top_route_15: the top on tile_route_4
+top_route_13 to top_route_16: the top on tile_route_4
 =====================================================
 
 The whole sign-off of top_route_12 failed two checks. Routing failed only on the pending row
@@ -62,3 +62,20 @@ top_route_15 has 89,667 cells in 12,940.4 um2, 13,920 of them hold buffers (15.5
 gate and target checks pass, the overflow as a listed miss. Both overflowing edges lie on M2
 in the band about 3 um above tile 2's port edge (x 183.5 and 205.8 um), as in top_route_12.
 That spot was not traced further.
+
+The whole sign-off of top_route_15 was stopped after its slack check failed:
+
+.. code-block:: text
+
+   FAIL  slack  fail setup/func/SS: -0.004342 ns (at least 0), rs_tready to u_packer/rs_tdata[93]$_DFFE_PP_/D;
+                8 of 34570 endpoints miss, by 0.02328 ns in all
+
+The path from rs_tready ran through four hold buffers (hold17154, hold30636, hold30637,
+hold17155), which the extra 10 ps of input hold of top_route_12 had asked for on every result
+input, and the flow's extraction had read it at +1.4 ps. top_route_16 keeps the extra hold on
+the stream inputs only, where flat timing had missed, and its ECO repairs setup to a 10 ps
+margin. The flow then reads setup +11.9 ps and hold +10.3 ps after the ECO, with no router
+violation. Flat timing reads SS setup +11.8 ps, SS hold +29.9 ps, FF setup +191.3 ps and FF
+hold +10.9 ps. It has 89,695 cells in 13,042.5 um2, 13,940 of them hold buffers (15.5%) and
+6,300 SLVT (7.0%). Global routing ends 3 tracks over: two edges in the band just above tile 2,
+one at the die's south edge.
