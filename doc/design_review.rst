@@ -101,8 +101,8 @@ make target of an own test.
        above and below.
      - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
        in :doc:`plan` (run top_route_10: no net crosses a 256x128 macro, the fullest layer over
-       any column is at 41%, M6 over node store macro 3; 33% in top_route_15). The top's
-       global route still ends 2 tracks over, over no macro column (open)
+       any column is at 41%, M6 over node store macro 3; 35% in top_route_16). The top's
+       global route still ends 3 tracks over, over no macro column (open)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.

@@ -291,7 +291,7 @@ horizontal layers of the band, mostly where the tiles' pins turn into it, and th
 router still found free tracks on every such edge. The router's noise cures on nets over the
 tiles are off (tools/README.rst), since they added 30,487 buffers at global route. The route
 ended 2 tracks over in top_route_5, none in top_route_8 once the north table macros faced the
-band, 4 in top_route_10 with M5 closed over the tiles, and 2 in top_route_15 on M2 above
+band, 4 in top_route_10 with M5 closed over the tiles, and 3 in top_route_16, two of them above
 tile 2, against 5,772 in top_route_3 (runs/top_route_5.rst, runs/top_route_10.rst,
 runs/top_route_13.rst). Soft blockages over the mouths of all channels
 cost 85 ps of setup at global route and were dropped.
@@ -325,7 +325,7 @@ tracks and the nets whose wires cross a column's whole extent on each layer.
      - 0 / 224
 
 No net crosses the four 256x128 macros in the west strip, and the fullest layer over any
-column uses 41% of its tracks (34% in top_route_1, 33% in top_route_15, whose table is not
+column uses 41% of its tracks (34% in top_route_1, 35% in top_route_16, whose table is not
 given here). The node store row is crossed north-south
 as well as east-west, which the first floorplan did not foresee.
 

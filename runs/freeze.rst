@@ -26,4 +26,4 @@ core margin.
 The top's area holds the twelve tiles (43,566 um2), the fourteen SRAMs and the top's own cells.
 
 The later layouts keep the same outlines. tile_route_4 holds 2,557.9 um2 of standard cells
-(17,833 cells) and top_route_15 holds 12,940.4 um2 (89,667 cells).
+(17,833 cells) and top_route_16 holds 13,042.5 um2 (89,695 cells).
