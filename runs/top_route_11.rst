@@ -67,3 +67,7 @@ checks pass. Sign-off's routing check finds no marker at the tiles' pins, and sl
 electrical pass (a run with --only). The setup margin in the flow fell from +21.6
 to +1.6 ps, and sign-off's slack check still passes. The one edge left over in global routing
 and the setup margin are not traced further in these runs.
+
+A trial on top_route_12's tree, not kept, added one more incremental round of global routing
+after the last repair (a hook after global routing). The round rerouted nothing, since no net
+had changed, and the edge stayed one track over.
