@@ -12,3 +12,20 @@ upb_tile,setup_slack_ns,0.029443
 upb_tile,synth_cells,15146
 upb_tile,timed_endpoints,10226
 upb_tile,wire_length_um,121130
+upb_top,bench_leaf_latency_cycles,248
+upb_top,bench_node_interval_cycles,19
+upb_top,bench_tiles,12
+upb_top,cell_area_um2,13042.5
+upb_top,core_area_um2,78726.8
+upb_top,die_area_um2,110316
+upb_top,excepted_endpoints,28
+upb_top,exceptions,9
+upb_top,hold_slack_ns,0.007933
+upb_top,max_delays_ns,2.553
+upb_top,node_interval_x_tiles,228
+upb_top,period_ns,0.851
+upb_top,power_mw,216.332
+upb_top,setup_slack_ns,0.007291
+upb_top,synth_cells,64716
+upb_top,timed_endpoints,69526
+upb_top,wire_length_um,1.24541e+06

@@ -10,41 +10,42 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: the tile is signed off; the top is routed and not signed off.** Both levels go from RTL to a merged GDS in the flow. The tile passes
-the whole sign-off run (SIGNOFF PASS, 28 checks, layout tile_route_2 with the RTL of commit
-2fd992e). The top's whole sign-off of top_route_10 passes every check that had reported at this landing (setup and hold in both modes at SS and FF, clocks, electrical, IR, power, LVS, RTL comparison, equiv, gatesim, coverage, crossings, sdc) except routing: 1,450 end-of-line keep-out markers at the ends of the tiles' M5 port pins. drc, mutants and the record had not reported (runs/signoff/upb_top.txt). The RTL is frozen at commit 02c2df4; commits 956e772 and 2fd992e changed
-only the tile's assertions and left both netlists byte for byte the same. Figures below come
-from runs tile_route_2 and top_route_10 (the top's flow at commit 588882f) unless a row names
-another run.
+**Status: both levels are signed off.**
+Both levels go from RTL to a merged GDS in the flow. The tile passes the whole sign-off run
+(SIGNOFF PASS, 27 checks, layout tile_route_4 with the RTL of commit 2fd992e), and so does
+the top (SIGNOFF PASS, 29 checks, layout top_route_16, runs/signoff/upb_top.txt). The
+RTL is frozen at commit 02c2df4; commits 956e772 and 2fd992e changed only the tile's
+assertions and left both netlists byte for byte the same. Figures below come from runs
+tile_route_4 and top_route_16 (the flow of commit 8a1082e) unless a row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +8.3 ps, hold +4.0 ps | tile_route_2 |
-| sign-off, top | SIGNOFF PASS | not signed off: routing fails on 1,450 end-of-line keep-out markers at the tiles' M5 pins; slack, clocks, electrical, IR, power, LVS, RTL and gatesim pass; drc and mutants not reported at landing | top_route_10 |
-| setup at placement, tile | WNS no worse than -43 ps | -72.1 ps before the tree (+25.6 ps in tile_place_11, before the floorplan changes for routing) | tile_route_2 |
-| setup at placement, top | WNS no worse than -43 ps | -19.2 ps, TNS -23.5 ps (-250.0 ps in top_route_3) | top_route_10 |
-| setup, routed top, the flow's extraction | 851 ps | +21.6 ps, hold +11.4 ps after the ECO | top_route_10 |
-| flat timing, top with all tiles' parasitics | no negative slack | SS setup +1.75 ps, hold +35.4 ps; FF setup +226.3 ps, hold -0.1 ps at one input port against the mean of all registers (every path between registers meets, +20.4 ps in the tiles) | make flat-timing, top_route_10 |
+| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +29.4 ps, hold +9.8 ps | tile_route_4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; setup +7.3 ps, hold +7.9 ps | top_route_16 |
+| setup at placement, tile | WNS no worse than -43 ps | -105.4 ps before the tree, on the sequencer's own path (-72.1 ps in tile_route_2, +25.6 ps in tile_place_11) | tile_route_4 |
+| setup at placement, top | WNS no worse than -43 ps | -22.6 ps, TNS -39.3 ps (-0.9 ps in top_route_12, -250.0 ps in top_route_3) | top_route_16 |
+| setup, routed top, the flow's extraction | 851 ps | +11.9 ps, hold +10.3 ps after the ECO (+1.4 ps in top_route_15, which sign-off read at -4.3 ps) | top_route_16 |
+| flat timing, top with all tiles' parasitics | no negative slack | SS setup +11.8 ps, hold +29.9 ps; FF setup +191.3 ps, hold +10.9 ps | make flat-timing, top_route_16 |
 | tile retires an eight-child node or full leaf | 256 cycles (budget 224) | 237 (eight-child node), 212 (full leaf) | upb_tile_tb, test=workload |
 | sustained rate, node interval x tiles | 256 cycles | 19.0 x 12 = 228 | upb_top_tb, test=workload |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.7% | sign-off coverage |
 | tiles | 7 to 12 | 12 | upb_pkg |
-| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,115 top (synthesized); 87,757 top cells routed, 12,548 of them hold buffers | synthesis, top_route_10 |
-| tile starting utilization | 64% | 64% (71.7% of cell area routed) | tile_route_2 |
+| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,716 top (synthesized); 17,833 a tile and 89,695 top cells routed, 13,940 of the top's hold buffers | synthesis, tile_route_4, top_route_16 |
+| tile starting utilization | 64% | 64% (70.5% of cell area routed) | tile_route_4 |
 | outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 300.8 um (1.22:1), 40 x 40 um, 10 um | floorplan check |
 | pin sides | streams west, results east, AXI4-Lite south | as required | floorplan check |
 | signal layers | tile M6, top M7, M8/M9 power only | as required, routed | sign-off routing |
-| SLVT share | at most 35% | 8.9% tile, 5.9% top | target check, routed |
-| hold buffers | under 7% of tile cell area | 5.50% | target check, tile_route_2 |
+| SLVT share | at most 35% | 7.2% tile, 7.0% top | target check, routed |
+| hold buffers | under 7% of tile cell area | 3.48% | target check, tile_route_4 |
 | register file | one region, pipes beside it | one fence, pipes west and east | target check |
-| register-file read net | at most 35 um | 29.8 um routed (23.0 um half-perimeter at placement) | target check, tile_route_2 |
-| routing tracks over macro columns | crossing nets within tracks | fullest layer at 41% (M6 over node store macro 3), nothing over the 256x128 macros | track check, top_route_10 |
+| register-file read net | at most 35 um | 24.3 um routed | target check, tile_route_4 |
+| routing tracks over macro columns | crossing nets within tracks | fullest layer at 35% (M6 over node store macro 3), nothing over the 256x128 macros | track check, top_route_16 |
 | static IR drop | 0.6% tile, 2.4% top | tile passes; top passes | sign-off ir |
-| global routing overflow | none before detailed routing | tile about 20 gcell edges one track over; top 4 tracks on 4 gcell edges (missed; none in top_route_8, 5,772 in top_route_3) | tile_route_2, top_route_10 |
+| global routing overflow | none before detailed routing | tile none; top 3 tracks on 3 gcell edges (missed; 2 in top_route_15, 1 in top_route_12, none in top_route_8) | overflow check, tile_route_4, top_route_16 |
 | RTL freeze | named commit | 02c2df4, assertions changed since (RTL of record 2fd992e) | doc/plan.rst, runs/freeze.rst |
-| equivalence, routed netlists against the RTL | proven | both levels proven | make equiv |
+| equivalence, routed netlists against the RTL | proven | both levels proven | make equiv, tile_route_4, top_route_16 |
 | testbenches | pass | both pass, mutants pass their bars at both levels | sign-off function checks |
 
 ## What is closed and what is open
@@ -55,54 +56,55 @@ Closed:
   (doc/protocol_model.rst) and the review table (doc/design_review.rst).
 * The RTL of both levels at full size, the reference model and its float32 cross-check, both
   testbenches with their mutant runs and coverage, the unit tests.
-* The tile from RTL to GDS: scan, clock tree, routing with no violations, an ECO after routing,
-  fill cells, merged GDS, its views for the top (LEF, Liberty at SS, FF and TT, each written in
-  a session of its own) and a passing whole sign-off run in both modes and at both corners.
+* The tile from RTL to GDS: scan, clock tree, global routing with no overflow, routing with no
+  violations, an ECO after routing, fill cells, merged GDS, its views for the top (LEF, Liberty
+  at SS, FF and TT, each written in a session of its own) and a passing whole sign-off run in
+  both modes and at both corners.
 * The top from RTL to a routed, merged GDS with no router violations, its clock trees balanced
   against the tiles and against each other, and the SRAMs on the register tree.
 * Own checks, each seen to fail on a bad input: scan shift through every chain of the routed
   netlists, the four-state reset check, flat timing across the levels, equivalence of the
   routed netlists, the tracks over each macro column, the bump block of the top's power
-  sources, the floorplan, SLVT, hold-buffer and register-file targets.
+  sources, the floorplan, SLVT, hold-buffer and register-file targets, the overflow left by
+  global routing, and the pin metal of the tile's abstract.
 
 Open, each listed in signoff/pending with its figure:
 
-* The top's placement reads -19.2 ps (top_route_10), within the specification's bar of -43 ps;
-  it is listed because the placement check fails on any negative slack. The tile misses that
-  bar (-72.1 ps) before its tree and repair, and meets timing at sign-off (+8.3 ps).
-* Flat timing with all twelve tiles in place misses hold by 0.1 ps at FF at one input port,
-  nd_tdata[24] into the ingress: it takes the port budgets from the mean clock arrival of all
-  registers, the tiles' included, which at FF lies about 60 ps before the top's registers.
-  Sign-off measures the ports against the top's registers. Every path between registers meets.
-* The top's routing check: 1,450 end-of-line keep-out markers at the lower ends of the tiles'
-  M5 port pins, against the tiles' own edge shapes in the abstract. Closing M5 over the tiles
-  but for the pins' depth did not change them; the cause is not found yet.
-Open without a pending row:
-
-* Both levels end global routing a few tracks over, against the rule of none before detailed
-  routing: the tile about 20 gcell edges one track over along its register-file entry columns,
-  the top 4 tracks on 4 edges (none in top_route_8, before M5 was closed over the tiles; 5,772
-  in top_route_3). Detailed routing clears them with no violations. The trials are in
-  runs/top_route_5.rst and runs/top_route_10.rst.
-
+* Setup at placement misses the specification's bar of -43 ps in the tile (-105.4 ps, on the
+  sequencer's path from its program counter to its microword register, before the tree and
+  any repair). The sequencer's cells are padded apart so that global routing ends without
+  overflow; tile_route_2, without the padding, read -72.1 ps on another path. The tile meets setup at
+  sign-off (+29.4 ps). The top reads -22.6 ps, within the bar, and is listed because the
+  placement check fails on any negative slack.
+* The top's global routing ends 3 tracks over on 3 edges, two in the band just above tile 2's
+  port edge and one at the die's south edge, against the rule of none before detailed routing. Detailed routing
+  clears them with no violations. Soft blockages at the channel mouths made it worse
+  (runs/top_route_11.rst). Attempts: layer adjustments (top_route_5), the M5 closure over the
+  tiles (top_route_10), the mouth blockages; the spot above tile 2, over since top_route_12,
+  was not traced further.
 Known weaknesses: a few mutants survive at each level (listed in the sign-off reports); the
 unit tests of the crossbar and the registers run in Verilator because the team simulator did
 not serve for them (tools/README.rst); two SRAMs in the west strip find no ungated clock net
 within 88 um and hang one buffer higher in the tree to make up for the wire; useful skew in
-the top's tree was tried once without a visible effect and is not used; hold buffers are 14%
+the top's tree was tried once without a visible effect and is not used; hold buffers are 15%
 of the top's cells, most of them on the crossbar's data and scan inputs, and were not traced
-further.
+further. The tile's abstract carries no cut shapes, so the top keeps M4 off the tiles' port
+edges to stay clear of the tiles' V4 under their pins; the top's drc sample covers 230 of
+1,147 windows. Sign-off read the top's setup 5.7 ps below the flow's extraction in
+top_route_15, so the top's ECO keeps a 10 ps setup margin.
 
 ## Building and testing
 
 The test command is `make test` (CI runs it through `.ci/run`). It runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants, goals) for both levels, the
-unit tests, a rebuild of the generated microprogram and the four-state reset check, takes both
+unit tests (with the cases of the abstract's pin script and of the overflow reader), a rebuild
+of the generated microprogram and the four-state reset check, takes both
 levels through the flow to their GDS (`make layouts`), and runs early sign-off on both placed
-DEFs, the placement slack check, the floorplan check, the scan shift check on the routed
-netlists, the target and track checks, the bump check, the equivalence proof of both routed
+DEFs, the placement slack check, the global-route overflow check, the floorplan check, the
+scan shift check on the routed netlists, the target and track checks, the bump check, the equivalence proof of both routed
 netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
-A clean clone of commit 731fb99 passed it in 37 minutes on this machine.
+A clean clone of commit 731fb99 passed it in 37 minutes on this machine. A clean clone of
+commit 420499c passed its layout and own-check targets, without the function checks.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of each, one at a time, and then
 every own check. The sign-off command (`signoff`, version 1.6d on this machine) is the
