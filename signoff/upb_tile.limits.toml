@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_node_cycles"
 max = 256.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3750.0

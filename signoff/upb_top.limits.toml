@@ -64,3 +64,7 @@ load_ff = 4.0
 figure = "node_interval_x_tiles"
 value = "bench_node_interval_cycles * bench_tiles"
 max = 256.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 115000.0
