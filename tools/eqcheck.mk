@@ -26,7 +26,6 @@ upb_top_EQUIV_CLOCKS := core_clk cfg_clk
 # logic. A placed netlist is given by name (build/checks/netlists/upb_tile_3_place.v).
 upb_tile_EQUIV_NETLIST ?= $(upb_tile_RESULTS)/$(EQUIV_STAGE).v
 upb_top_EQUIV_NETLIST ?= $(upb_top_RESULTS)/$(EQUIV_STAGE).v
-$(upb_tile_RESULTS)/6_final.v $(upb_top_RESULTS)/6_final.v: %.v: %.odb ;
 upb_tile_EQUIV_STAGES ?= build/upb_tile/synth/stages
 upb_top_EQUIV_STAGES ?= build/upb_top/synth/stages
 

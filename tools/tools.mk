@@ -31,3 +31,9 @@ EQUIV_EXE := eqcheck
 
 # $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS)
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(4)
+
+# MAKE INCLUDES
+# The check commands are read here. The equivalence rules name the flow's results, so the
+# Makefile reads them after flow.mk.
+include tools/checks.mk
+TOOL_RULES := tools/eqcheck.mk
