@@ -1,7 +1,6 @@
 include tools/tools.mk
-include tools/checks.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include $(TOOL_RULES)
 include model/model.mk
 
 SIGNOFF ?= signoff
