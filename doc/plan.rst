@@ -271,10 +271,35 @@ already, and it ends with no overflow (17 edges in tile_route_2, runs/tile_route
 runs/tile_route_4.rst). With the padding, placement reads -105.4 ps on the sequencer's own path, against -72.1 ps on
 the dispatch path in tile_route_2.
 
-The top is 366.8 x 300.8 um (1.22:1), with a west strip of 61.4 um, a band of 130 um, tiles in
-two rows of six with 10 um channels and tile 11 moved south below the keep-out. The band was
-100 um at first: global routing then overflowed by 28,000 tracks around the crossbar at the
-band's center, and with 130 um by about 1,200 (run top_route_1). M1 to M6 are blocked over the
+Top outline
+~~~~~~~~~~~
+
+The outline is derived from the band's routing demand, and the rest follows from the tiles and
+the aspect ratio of 1.3:1.
+
+* Band height. The band carries every east-west net between the tiles, the node store, the
+  crossbar and the packer. On the routed top of run top_route_16, scripts/band_demand.py counts
+  3,169 nets across the busiest vertical cut, at the crossbar (x = 200 um), and only 76 of them
+  pass over the node store's macro row, whose macros block M1 to M4. The rest use the logic rows
+  above and below it. There a micron of height gives about 50 horizontal tracks (M2 at half its
+  27.8, since cells use it, M4 at 20.8 and M6 at 15.6). In top_route_16 the lower rows ran at
+  80% of that at the cut and ended with overflow, and the upper rows at 60% had none. Sizing the
+  rows for 75% gives 3,093 / (0.75 x 50.3) = 82 um of logic rows, and with the 42 um macro row a
+  band of 124 um.
+* Port edges. Each tile has 386 signal pins on its 42.6 um port edge, which leave upward on M3,
+  M5 and M7 (about 50 tracks per micron). That is 18% of the vertical tracks over the edge, so
+  the edges do not bind the band's height. They bind the first gcell row above the edge, which
+  global routing no longer counts for horizontal wires (Routing, below).
+* Height. Two tile rows of 85.32 um and the band give 294.84 um, on the grid of row pairs.
+* Width. At 1.3:1 the die is 383.35 um wide. Six tiles and five full channels of 12 um take
+  315.3 um, and the west strip gets the remaining 68.0 um. Its two 256x128 columns of 16.7 um
+  leave pin channels of 17.3 um. By track count a column's 269 pins need about 8 um, so the
+  flow stops below 10 um (MACRO_CHANNEL), and the strip's logic (about 3,600 um2 in top_route_16)
+  fills 28% of the area between and beside the macros.
+* Area. The die is 113,027 um2, within the goal of 115,000 um2, and the margin of 1.7% allows a
+  tile that grows by a few sites in each direction.
+
+M1 to M6 are blocked over the
 tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
 shapes so that the edge pins can be reached. On M5 that ring is only 0.12 um deep and only along
 the port edge: it holds the pins (0.084 um) and the end-of-line keep-out at their ends, and the

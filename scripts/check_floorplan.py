@@ -249,7 +249,7 @@ def check_tile(report, design, config, sizes, config_path):
 def check_top(report, design, config, sizes, config_path):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    report.check(1.2 <= width / height <= 1.45, f"top: outline {width:.1f} x {height:.1f} um, "
+    report.check(1.25 <= width / height <= 1.35, f"top: outline {width:.1f} x {height:.1f} um, "
                  f"aspect {width / height:.2f}:1")
 
     keep_out = float(setting(config, "KEEP_OUT", config_path))

@@ -35,15 +35,24 @@ namespace eval geometry {
   set per_row [expr {($tile_count + 1) / 2}]
 
   set channel $::env(TILE_CHANNEL)
-  set macro_channel $::env(MACRO_CHANNEL)
   set band_height $::env(BAND_HEIGHT)
   set keep_out $::env(KEEP_OUT)
 
-  # WEST STRIP AND OUTLINE
-  # Two columns of 256x128 macros, each followed by a pin channel, then the tile rows.
-  set strip_width [expr {2 * ($table_width + $macro_channel)}]
-  set die_width [expr {ceil(($strip_width + $per_row * $tile_width + ($per_row - 1) * $channel) / $site_width) * $site_width}]
+  # OUTLINE
+  # The band and the two tile rows set the height, and the width follows from the aspect ratio.
   set die_height [expr {ceil((2 * $tile_height + $band_height) / $row_pair) * $row_pair}]
+  set die_width [expr {ceil($::env(TOP_ASPECT) * $die_height / $site_width) * $site_width}]
+
+  # WEST STRIP
+  # What the tile rows leave of the width goes to the strip's two macro columns, each followed by
+  # its pin channel.
+  set tile_span [expr {$per_row * $tile_width + ($per_row - 1) * $channel}]
+  set strip_width [expr {$die_width - $tile_span}]
+  set macro_channel [expr {$strip_width / 2 - $table_width}]
+  if {$macro_channel < $::env(MACRO_CHANNEL)} {
+    utl::error FLW 914 [format "The strip's pin channels are %.2f um, below the %s um that the macro pins need." \
+      $macro_channel $::env(MACRO_CHANNEL)]
+  }
   set band_bottom $tile_height
   set band_top [expr {$die_height - $tile_height}]
 

@@ -27,9 +27,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(UPB_SRAM_LIBS)/fakeram_256x64.lib
 	$(UPB_SRAM_LIBS)/fakeram_256x128.lib $(UPB_TILE_VIEWS)/upb_tile_fast.lib
 
 # FLOORPLAN
-export TILE_CHANNEL = 10
-export MACRO_CHANNEL = 14
-export BAND_HEIGHT = 130
+# Sizes derived in the plan (Floorplan). MACRO_CHANNEL is the narrowest pin channel allowed.
+export TOP_ASPECT = 1.3
+export TILE_CHANNEL = 12
+export MACRO_CHANNEL = 10
+export BAND_HEIGHT = 124
 export KEEP_OUT = 40
 export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/top_floorplan.tcl
