@@ -46,3 +46,8 @@ top_route_13,71f2768,upb_top,route,40.4,0.0,10.6,2 tracks,8,,
 top_route_14,9d7a683,upb_top,route,1.4,0.0,10.6,2 tracks,8,,
 top_route_15,c14c8e1,upb_top,route,1.4,0.0,10.6,2 tracks,0,12940.4,89667
 top_route_16,8a1082e,upb_top,route,11.9,0.0,10.3,3 tracks,0,13042.5,89695
+top_route_17,2a8e0b9,upb_top,grt,-14.1,-179.1,,6 tracks,,,
+top_route_18,f0f30ba,upb_top,route,29.1,0.0,10.1,1 track,1,,
+top_route_19,worktree,upb_top,grt,-114.5,-1559.0,,1 track,,,
+top_route_20,worktree,upb_top,grt,0.0,0.0,,20 tracks,,,
+top_route_21,worktree,upb_top,place,,,,,,,
