@@ -51,3 +51,5 @@ top_route_18,f0f30ba,upb_top,route,29.1,0.0,10.1,1 track,1,,
 top_route_19,worktree,upb_top,grt,-114.5,-1559.0,,1 track,,,
 top_route_20,worktree,upb_top,grt,0.0,0.0,,20 tracks,,,
 top_route_21,worktree,upb_top,place,,,,,,,
+top_route_22,worktree,upb_top,route,29.1,0.0,10.1,1 track,1,,
+top_route_23,f711b10,upb_top,route,34.4,0.0,10.3,4 tracks,0,,

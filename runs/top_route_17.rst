@@ -85,4 +85,15 @@ the obstruction at tile 11's port edge and net11265 (dsp_node[84] of tiles 5 and
 routed band carries at most 3,095 nets across one cut (x = 210 um), against 3,169 in
 top_route_16. The hold buffers are 15,785 cells, against 13,940 in top_route_16.
 
+The short's pin, dsp_node[84] of tile 11, stands 0.02 um from the VSS strap of the band's M5
+grid, which ran to within 0.04 um of that tile's port edge: the rows below the moved tile reach
+its edge, while in the band the straps end 1.4 um short of the port edges. top_route_22 tried an
+ECO step that destroys the wires of the nets in the router's report and routes them again. The
+short moved to M5 on the same pin (346.18, 168.60 um) and the step was dropped. top_route_23
+cuts every M5 strap back to 1 um from the tiles' port edges (flow/scripts/top_pdn_vias.tcl, 11
+straps below tile 11) and routes with no violation, at setup +34.4 ps and hold +10.3 ps after
+the ECO. Its placement moved with the grid, and global routing ended 4 tracks over on 4 edges,
+again in the band's lowest rows above tile 2 (x 183 to 215 um). The crossbar's cells gather
+there, and the figure moves by a few tracks with each change of placement.
+
 Not run on these layouts: the sign-off command, flat timing and the own checks after routing.
