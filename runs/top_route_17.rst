@@ -92,7 +92,7 @@ ECO step that destroys the wires of the nets in the router's report and routes t
 short moved to M5 on the same pin (346.18, 168.60 um) and the step was dropped. top_route_23
 cuts every M5 strap back to 1 um from the tiles' port edges (flow/scripts/top_pdn_vias.tcl, 11
 straps below tile 11) and routes with no violation, at setup +34.4 ps and hold +10.3 ps after
-the ECO. Its placement moved with the grid, and global routing ended 4 tracks over on 4 edges,
+the ECO. Its placement moved with the grid (-12.1 ps, TNS -111.6 ps), and global routing ended 4 tracks over on 4 edges,
 again in the band's lowest rows above tile 2 (x 183 to 215 um). The crossbar's cells gather
 there, and the figure moves by a few tracks with each change of placement.
 
