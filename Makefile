@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include $(TOOL_RULES)
 include model/model.mk
 
@@ -8,7 +9,7 @@ CI_OUT := build/ci
 CHECK_NETLISTS := build/checks/netlists
 
 .PHONY: test signoff layouts function unit-tests schedule-check early flow-slack reset-check scan-check \
-	target-check bumps-check flat-timing overflow-check
+	target-check bumps-check flat-timing overflow-check handoff
 
 # CI
 # The README's test command. Everything it needs is rebuilt from the checkout: both levels go

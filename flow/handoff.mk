@@ -1,0 +1,84 @@
+# HAND-OFF VIEWS
+# What the chip's integration gets, in build/handoff: the merged GDS, the top's LEF abstract and
+# Liberty at SS and FF, both routed netlists and their SPEF, and the SDC of each mode.
+HANDOFF_DIR := build/handoff
+TOP_VIEWS := build/upb_top/views
+HANDOFF_LEF := $(HANDOFF_DIR)/upb_top.lef
+HANDOFF_LIBS := $(HANDOFF_DIR)/upb_top_slow.lib $(HANDOFF_DIR)/upb_top_fast.lib
+HANDOFF_SDCS := $(HANDOFF_DIR)/upb_top.func.sdc $(HANDOFF_DIR)/upb_top.shift.sdc
+HANDOFF_COPIES := $(HANDOFF_DIR)/upb_top.gds $(HANDOFF_DIR)/upb_top.v $(HANDOFF_DIR)/upb_top.spef \
+	$(HANDOFF_DIR)/upb_tile.v $(HANDOFF_DIR)/upb_tile.spef
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
+
+# COPIES OF THE FLOW'S RESULTS
+$(foreach kind,gds v spef,$(eval $(HANDOFF_DIR)/upb_top.$(kind): $(upb_top_RESULTS)/6_final.$(kind)))
+$(foreach kind,v spef,$(eval $(HANDOFF_DIR)/upb_tile.$(kind): $(upb_tile_RESULTS)/6_final.$(kind)))
+$(HANDOFF_COPIES):
+	mkdir -p $(@D)
+	cp $< $@
+
+# TIMING VIEWS AND ABSTRACT
+# One corner a session. The slow session also writes the raw abstract and the supply straps.
+VIEWS_INPUTS := $(upb_top_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.spef flow/scripts/write_top_views.tcl \
+	constraints/upb_top.views.sdc constraints/upb_top.func.sdc $(SRAM_LIBS)
+
+# $(call top_views,CORNER)
+top_views = mkdir -p $(TOP_VIEWS) && UPB_CONSTRAINTS=constraints VIEWS_CORNER=$(1) \
+	VIEWS_ODB=$(upb_top_RESULTS)/6_final.odb VIEWS_SPEF=$(upb_top_RESULTS)/6_final.spef \
+	VIEWS_SDC=constraints/upb_top.views.sdc VIEWS_DIR=$(TOP_VIEWS) \
+	VIEWS_MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEWS)/upb_tile_$(1).lib' \
+	$(call pnr_script,flow/scripts/write_top_views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 \
+	|| { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+
+$(TOP_VIEWS)/upb_top_slow.raw.lib $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes &: $(VIEWS_INPUTS) \
+		$(TILE_SLOW_LIB)
+	$(call top_views,slow)
+
+$(TOP_VIEWS)/upb_top_fast.raw.lib: $(VIEWS_INPUTS) $(TILE_FAST_LIB)
+	$(call top_views,fast)
+
+$(HANDOFF_DIR)/upb_top_%.lib: $(TOP_VIEWS)/upb_top_%.raw.lib flow/scripts/stamp_view.py
+	mkdir -p $(@D)
+	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_top_views.tcl (make handoff), corner $*"
+
+$(HANDOFF_LEF): $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes flow/scripts/abstract_top.py \
+		flow/scripts/abstract_pins.py
+	mkdir -p $(@D)
+	python3 flow/scripts/abstract_top.py $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes $@
+
+# SDC OF EACH MODE
+# Written from the routed top with both corners loaded, so that the port budgets name their
+# reference register and the file needs neither sign-off's procedures nor the environment.
+$(TOP_VIEWS)/upb_top.%.raw.sdc: constraints/upb_top.%.sdc $(upb_top_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.spef \
+		flow/scripts/write_mode_sdc.tcl $(SRAM_LIBS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+	mkdir -p $(@D)
+	SDC_MODE_FILE=$< SDC_ODB=$(upb_top_RESULTS)/6_final.odb SDC_SPEF=$(upb_top_RESULTS)/6_final.spef SDC_OUT=$@ \
+	  SDC_MACRO_LIBS_SLOW='$(SRAM_LIBS) $(TILE_SLOW_LIB)' SDC_MACRO_LIBS_FAST='$(SRAM_LIBS) $(TILE_FAST_LIB)' \
+	  $(call pnr_script,flow/scripts/write_mode_sdc.tcl) > $(@:.raw.sdc=.log) 2>&1 || { tail -20 $(@:.raw.sdc=.log); exit 1; }
+
+.SECONDARY: $(TOP_VIEWS)/upb_top.func.raw.sdc $(TOP_VIEWS)/upb_top.shift.raw.sdc
+
+$(HANDOFF_DIR)/upb_top.%.sdc: $(TOP_VIEWS)/upb_top.%.raw.sdc flow/scripts/stamp_view.py
+	mkdir -p $(@D)
+	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_mode_sdc.tcl (make handoff), mode $*"
+
+# THE HAND-OFF TIMED FLAT
+# Both netlists with their SPEF under the written SDC, as integration would time the block.
+HANDOFF_TIMING := $(HANDOFF_DIR)/timing
+
+handoff-timing: $(HANDOFF_FILES) flow/scripts/flat_timing.tcl scripts/check_flat.py
+	mkdir -p $(HANDOFF_TIMING)
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TOP=upb_top FLAT_SDC=$(HANDOFF_DIR)/upb_top.func.sdc FLAT_SRAM_LIBS='$(SRAM_LIBS)' \
+	    FLAT_NETLIST=$(HANDOFF_DIR)/upb_top.v FLAT_SPEF=$(HANDOFF_DIR)/upb_top.spef \
+	    FLAT_BLOCK=upb_tile FLAT_BLOCK_NETLIST=$(HANDOFF_DIR)/upb_tile.v FLAT_BLOCK_SPEF=$(HANDOFF_DIR)/upb_tile.spef \
+	    $(call pnr_script,flow/scripts/flat_timing.tcl) > $(HANDOFF_TIMING)/upb_top_$$corner.log 2>&1; \
+	done
+	python3 scripts/check_flat.py --pending signoff/pending --copies $(TILES) upb_top \
+	  $(HANDOFF_TIMING)/upb_top_slow.log $(HANDOFF_TIMING)/upb_top_fast.log
+
+.PHONY: handoff-timing
