@@ -10,7 +10,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/upb_top.gds $(HANDOFF_DIR)/upb_top.v $(HANDOFF_
 	$(HANDOFF_DIR)/upb_tile.v $(HANDOFF_DIR)/upb_tile.spef
 HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) arc-check
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
@@ -65,6 +65,24 @@ $(TOP_VIEWS)/upb_top.%.raw.sdc: constraints/upb_top.%.sdc $(upb_top_RESULTS)/6_f
 $(HANDOFF_DIR)/upb_top.%.sdc: $(TOP_VIEWS)/upb_top.%.raw.sdc flow/scripts/stamp_view.py
 	mkdir -p $(@D)
 	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_mode_sdc.tcl (make handoff), mode $*"
+
+# ARCS OF THE TIMING VIEWS
+# Each port's domain, from the interface note. Chains 0 to 6 shift on core_clk and chain 7 on
+# cfg_clk, and the test inputs reach registers of both clocks.
+ARC_DOMAINS := --domain core_clk+cfg_clk=scan_en,test_mode \
+	--domain core_clk=nd_*,pt_*,rs_*,core_rst_n,scan_in[0:6],scan_out[0:6] \
+	--domain cfg_clk=axil_*,irq,cfg_rst_n,scan_in[7],scan_out[7]
+
+arc-check: $(HANDOFF_DIR)/upb_top.v $(HANDOFF_LIBS) scripts/check_arcs.py scripts/liberty.py
+	python3 scripts/check_arcs.py --netlist $(HANDOFF_DIR)/upb_top.v --top upb_top --clock core_clk --clock cfg_clk \
+	  $(ARC_DOMAINS) $(HANDOFF_LIBS)
+
+# A view with an arc taken out or timed against the other clock must fail.
+unit-tests: arc-cases
+arc-cases:
+	python3 tests/arcs/run_arcs.py
+
+.PHONY: arc-check arc-cases
 
 # THE HAND-OFF TIMED FLAT
 # Both netlists with their SPEF under the written SDC, as integration would time the block.
