@@ -34,6 +34,8 @@ sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(4)
 
 # MAKE INCLUDES
 # The check commands are read here. The equivalence rules name the flow's results, so the
-# Makefile reads them after flow.mk.
-include tools/checks.mk
-TOOL_RULES := tools/eqcheck.mk
+# Makefile reads them after flow.mk. The path counts from this file, because the unit tests'
+# makefiles read it from their own folders.
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(TOOLS_DIR)checks.mk
+TOOL_RULES := $(TOOLS_DIR)eqcheck.mk
