@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # What the chip's integration gets, in build/handoff: the merged GDS, the top's LEF abstract and
-# Liberty at SS and FF, both routed netlists and their SPEF, and the SDC of each mode.
+# Liberty at SS and FF, both routed netlists and their SPEF, and the SDC of each mode. The LEF and
+# the Liberty files are also committed in views/, and sign-off's rebuilt check holds the two equal.
 HANDOFF_DIR := build/handoff
 TOP_VIEWS := build/upb_top/views
 HANDOFF_LEF := $(HANDOFF_DIR)/upb_top.lef
@@ -13,6 +14,14 @@ HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS
 handoff: $(HANDOFF_FILES) arc-check
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
+
+# The whole sign-off compares the committed views with these.
+signoff: handoff
+
+# After a new layout, make views commits its abstract and Liberty.
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+	mkdir -p views
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) views/
 
 # COPIES OF THE FLOW'S RESULTS
 $(foreach kind,gds v spef,$(eval $(HANDOFF_DIR)/upb_top.$(kind): $(upb_top_RESULTS)/6_final.$(kind)))
@@ -82,7 +91,7 @@ unit-tests: arc-cases
 arc-cases:
 	python3 tests/arcs/run_arcs.py
 
-.PHONY: arc-check arc-cases
+.PHONY: arc-check arc-cases views
 
 # THE HAND-OFF TIMED FLAT
 # Both netlists with their SPEF under the written SDC, as integration would time the block.
