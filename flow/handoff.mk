@@ -93,6 +93,22 @@ arc-cases:
 
 .PHONY: arc-check arc-cases views
 
+# VIEWS AGAINST FLAT TIMING
+# A few ports of every interface, from the flat timing logs of both corners. LAYOUT_RUN names the
+# layout in the table.
+CORRELATION_PORTS := nd_tvalid nd_tdata[0] nd_tdata[127] nd_tuser[8] nd_credit nd_rel_valid nd_rel_slot[8] \
+	pt_tvalid pt_tdata[127] pt_tlast pt_credit rs_tready rs_tvalid rs_tdata[0] rs_tdata[127] rs_tlast \
+	axil_awvalid axil_wdata[31] axil_araddr[0] axil_arready axil_rdata[31] axil_bvalid irq
+LAYOUT_RUN ?= top_route_16
+
+correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts/correlate_views.py scripts/liberty.py
+	python3 scripts/correlate_views.py --run $(LAYOUT_RUN) --sdc $(HANDOFF_DIR)/upb_top.func.sdc \
+	  --corner SS $(FLAT_DIR)/upb_top_slow.log $(HANDOFF_DIR)/upb_top_slow.lib \
+	  --corner FF $(FLAT_DIR)/upb_top_fast.log $(HANDOFF_DIR)/upb_top_fast.lib \
+	  --out $(HANDOFF_DIR)/correlation.rst $(CORRELATION_PORTS)
+
+.PHONY: correlation
+
 # THE HAND-OFF TIMED FLAT
 # Both netlists with their SPEF under the written SDC, as integration would time the block.
 HANDOFF_TIMING := $(HANDOFF_DIR)/timing

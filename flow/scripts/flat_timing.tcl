@@ -93,6 +93,33 @@ report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay min -fields {slew cap} -digits 1
 
+# PORT PATHS
+# The worst path of each edge through both end bits of every bus and through every other port,
+# as JSON, which the comparison with the top's timing views reads.
+set sample {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    dict lappend bits $base $bit
+  } else {
+    lappend sample $name
+  }
+}
+dict for {base list} $bits {
+  set list [lsort -integer $list]
+  lappend sample "$base\[[lindex $list 0]\]" "$base\[[lindex $list end]\]"
+}
+foreach name [lsort $sample] {
+  set port [get_ports $name]
+  set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      puts "FLAT port $name $edge $delay"
+      report_checks -${edge}_$side $port -path_delay $delay -format json
+    }
+  }
+}
+
 # Worst slack by the instance that captures, so that a miss inside a block shows which copy.
 foreach check {max min} {
   set worst [dict create]
