@@ -109,6 +109,23 @@ correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts
 
 .PHONY: correlation
 
+# INTEGRATION NOTES
+# The generated tables of doc/integration.rst, from the hand-off, the flat timing comparison and
+# the reports of the whole sign-off of both levels.
+SIGNOFF_REPORTS := build/signoff
+integration_figures = python3 scripts/integration_figures.py --doc doc/integration.rst --lef $(HANDOFF_LEF) \
+	--shapes $(TOP_VIEWS)/upb_top.shapes --config signoff/upb_top.toml --pending signoff/pending \
+	--top-report $(SIGNOFF_REPORTS)/upb_top --tile-report $(SIGNOFF_REPORTS)/upb_tile \
+	--netlist $(HANDOFF_DIR)/upb_top.v --netlist $(HANDOFF_DIR)/upb_tile.v --correlation $(HANDOFF_DIR)/correlation.rst
+
+integration-doc: correlation $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+	$(integration_figures)
+
+integration-doc-check: correlation $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+	$(integration_figures) --check
+
+.PHONY: integration-doc integration-doc-check
+
 # THE HAND-OFF TIMED FLAT
 # Both netlists with their SPEF under the written SDC, as integration would time the block.
 HANDOFF_TIMING := $(HANDOFF_DIR)/timing

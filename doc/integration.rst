@@ -1,0 +1,918 @@
+Burzil-UPB integration notes
+============================
+
+Burzil-UPB is a hard macro for the tree-code gravity chip, which carries two copies, one beside
+each tree-build engine. The block takes node descriptors and particles from the tree builder on
+its west edge, returns one three-beat result per node on its east edge and has its registers on
+AXI4-Lite at the south edge. It contains twelve copies of the hardened tile upb_tile, the top's
+own logic and 14 SRAM macros, and it carries its own supply grid up to M9. What is seen at the
+ports and registers is specified in the interface note (Burzil-UPB interface), and the structure
+in the plan (Burzil-UPB plan).
+
+Every figure here comes from the layouts of record, top_route_16 on tile_route_4 (flow of commit
+8a1082e), and both passed the whole sign-off (SIGNOFF PASS). The tables between the FIGURES
+markers are written by ``make integration-doc`` from the hand-off files, the sign-off reports
+and the flat timing logs, so they will be refreshed on the final layout. The rest of the text
+gives rules that do not follow the layout.
+
+Outline and placement
+---------------------
+
+.. BEGIN FIGURES outline
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - place (um)
+   * - die
+     - 366.768 x 300.780
+     - (0, 0) to (366.768, 300.780), aspect 1.22:1
+   * - keep-out
+     - 40.0 x 40.0
+     - (326.768, 260.780) to (366.768, 300.780), no metal on M1 to M9
+
+.. END FIGURES outline
+
+The block must be placed at R0. Its abstract declares no symmetry, and sign-off covered R0 only.
+The input streams face the tree builder on the west, and a mirrored copy would move the keep-out
+and the pin edges with it. The keep-out is free on every layer for the chip's thermal and
+process monitor. The block puts no cell, wire or strap in it, and the abstract leaves it open on
+M1 to M9.
+
+Signal pins stand on the die edge, at least two tracks apart, on M3 to M6.
+
+.. BEGIN FIGURES pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - pin centres (um)
+     - pin size, x by y (um)
+   * - west
+     - M4
+     - 198
+     - nd_*, nd_rel_*, pt_*
+     - y = 93.612 to 211.020
+     - 0.084 x 0.024
+   * - west
+     - M6
+     - 86
+     - nd_*, nd_rel_*, pt_*
+     - y = 89.360 to 210.320
+     - 0.069 x 0.032
+   * - east
+     - M4
+     - 79
+     - rs_*
+     - y = 87.372 to 94.860
+     - 0.084 x 0.024
+   * - east
+     - M6
+     - 52
+     - rs_*
+     - y = 87.568 to 94.864
+     - 0.069 x 0.032
+   * - south
+     - M3
+     - 68
+     - axil_*, cfg_clk, core_rst_n, scan_*
+     - x = 25.713 to 218.025
+     - 0.018 x 0.037
+   * - south
+     - M5
+     - 53
+     - axil_*, cfg_rst_n, core_clk, irq, scan_*, test_mode
+     - x = 25.644 to 218.028
+     - 0.024 x 0.084
+
+.. END FIGURES pins
+
+The abstract (views/upb_top.lef) blocks M1 to M7 over the whole die except the keep-out and an
+opening at each pin. An opening is the pin widened by the layer's minimum spacing along the edge
+and deepened by two pitches beyond the pin's inner end, which holds the end-of-line keep-out of
+a wire that ends on the pin. Where another net's wire starts on the pin's own track within that
+depth, the opening ends there, so no metal of another net lies in any opening. The chip must
+reach each pin from outside the die on the pin's own layer and track. M8 and M9 carry only the
+block's supply straps, given as the pins VDD and VSS. The abstract has no cut shapes.
+
+Note that the M9 straps reach 9 nm beyond the north and south edges, as the grid was drawn, and
+the abstract gives them so.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS at 0.7 V nominal (0.63 V at SS). Its grid runs M1 and M2
+rails, M5 and M6 straps, M7 straps over the whole die and an M8 and M9 mesh. The M9 straps are
+1.6 um wide, in pairs of VSS and VDD 3.2 um apart, one pair every 21.6 um. The chip must feed the mesh from
+above, at bumps on the M9 straps. Sign-off's drop analysis took each bump as three ideal source
+points on its strap, at the bump's centre and 8 um either side (a 16 um pad), in this pattern:
+
+.. BEGIN FIGURES bumps
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps (columns x rows)
+     - M9 strap centre x (um)
+     - bump centre y (um)
+   * - VDD
+     - 8 x 7
+     - 7.2, 50.4, 93.6, 136.8, 180, 223.2, 266.4, 309.6
+     - 21.6 to 280.8, every 43.2
+   * - VDD
+     - 7 x 6
+     - 28.8, 72, 115.2, 158.4, 201.6, 244.8, 288
+     - 43.2 to 259.2, every 43.2
+   * - VDD
+     - 1 x 5
+     - 331.2
+     - 43.2 to 216, every 43.2
+   * - VDD
+     - 1 x 6
+     - 352.8
+     - 21.6 to 237.6, every 43.2
+   * - VSS
+     - 8 x 6
+     - 4, 47.2, 90.4, 133.6, 176.8, 220, 263.2, 306.4
+     - 43.2 to 259.2, every 43.2
+   * - VSS
+     - 7 x 7
+     - 25.6, 68.8, 112, 155.2, 198.4, 241.6, 284.8
+     - 21.6 to 280.8, every 43.2
+   * - VSS
+     - 1 x 6
+     - 328
+     - 21.6 to 237.6, every 43.2
+   * - VSS
+     - 1 x 5
+     - 349.6
+     - 43.2 to 216, every 43.2
+
+.. END FIGURES bumps
+
+Every strap carries bumps 43.2 um apart. The rows of the two straps of a pair, and those of
+neighbouring pairs, are offset by half that pitch, so that the rails alternate every 21.6 um
+along x and along y. A strap that the keep-out shortens takes only the bumps that fit. With bumps on every
+other strap pair only, the top's drop came to 2.47%, over its budget (top_route_1). The chip
+should therefore place at least this pattern, and the bumps must be at least as wide as the
+16 um pads assumed.
+
+The requirements allow a static drop of 3% per rail inside the block, counted from the bump
+points. We split it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget per rail
+   * - top, from the bump points to the pins of its cells, SRAMs and tiles
+     - 2.4%
+   * - tile, from its M6 supply pins to its cells
+     - 0.6%
+   * - chip, up to the bump points
+     - outside this budget, set by the chip
+
+The two levels' drops add, because each tile sits on the top's grid. Measured at the workload
+below:
+
+.. BEGIN FIGURES drop
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - drop (%)
+     - drop (mV)
+     - budget (%)
+     - worst point
+   * - upb_top
+     - VDD
+     - 1.33
+     - 9.31
+     - 2.4
+     - u_node_store/g_macro[8].u_sram/u_macro
+   * - upb_top
+     - VSS
+     - 1.62
+     - 11.3
+     - 2.4
+     - u_node_store/g_macro[6].u_sram/u_macro
+   * - upb_tile
+     - VDD
+     - 0.54
+     - 3.78
+     - 0.6
+     - clkbuf_leaf_17__0943_
+   * - upb_tile
+     - VSS
+     - 0.59
+     - 4.13
+     - 0.6
+     - clkbuf_leaf_13__0943_
+
+.. END FIGURES drop
+
+The worst points of the top lie at node store macros in the middle of the band. These drops
+rest on the assumed SRAM power (3 mW for each 256x64 macro and 5 mW for each 256x128 macro),
+because the SRAMs have no real power model, so they are estimates.
+
+The power below is sign-off's on the top testbench's sustained workload (test=workload,
+6.8 us), at the typical corner and the signed-off period. Each tile counts with the power of its
+own testbench's workload, and the SRAMs with their assumed power, so the total is an estimate.
+It leaves out glitch power, since the activity comes from a simulation without cell delays.
+
+.. BEGIN FIGURES power
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - whole block
+     - 216.3
+   * - top, sequential
+     - 21.1
+   * - top, combinational
+     - 5.1
+   * - top, clock tree
+     - 10.3
+   * - macros: 12 tiles and 14 SRAMs
+     - 179.9
+   * - one tile, from its own workload
+     - 6.893
+   * - leakage of the top
+     - 1.92
+
+.. END FIGURES power
+
+Clocks
+------
+
+The block has two clock inputs, both on the south edge. core_clk runs at 851 ps. cfg_clk is
+core_clk divided by two in the chip's clock unit, and its rising edge must fall on a rising
+edge of core_clk. The block times every path between the two clocks as synchronous, from one
+ideal source at the two ports, so any skew that the chip leaves between the two ports comes
+off those paths' slack. In shift mode both clocks run at 5 ns and in phase.
+
+The block's trees start at its clock ports. The insertion delay below is the mean clock arrival
+at the registers, and the port skew the largest distance of a port register from that mean.
+Each tile has a tree of its own behind its clock pin, and the top's core_clk tree reaches the
+tiles' clock pins earlier than its own registers by about that tree's insertion delay, so that
+the registers of both levels see the clock together.
+
+.. BEGIN FIGURES clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS insertion (ps)
+     - SS port skew (ps)
+     - FF insertion (ps)
+     - FF port skew (ps)
+   * - upb_top
+     - core_clk
+     - 607.6
+     - 13.8
+     - 318.8
+     - 7.5
+   * - upb_top
+     - cfg_clk
+     - 587.7
+     - 1.4
+     - 310.3
+     - 2.7
+   * - upb_tile
+     - core_clk
+     - 207.8
+     - 31.1
+     - 115.3
+     - 22.9
+
+.. END FIGURES clocks
+
+The port budgets of the interface note (Burzil-UPB interface, Top ports) count from the mean
+clock arrival at the registers. In the Liberty views, setup, hold and clock-to-output are
+given at the block's pins against the clock edge at its clock ports, with the trees inside the
+arcs, so the chip's timing needs only its own clock arrival at the two ports.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and synchronized inside the block in their
+own domain. The interface note (Burzil-UPB interface, Clocks and resets) gives the behaviour in
+full. For integration:
+
+* Each reset must stay asserted for at least 16 core_clk cycles (8 cfg_clk cycles). Both may be
+  asserted at any time and in any order.
+* The tree builder's reset must be asserted together with core_rst_n, and its credit counters
+  must be out of reset no later than the cycle in which core_rst_n rises. Its counters reset to
+  0. The block pulses its first credit no earlier than 8 core_clk cycles after core_rst_n rises
+  (5 cycles in test mode, where the reset bypasses the synchronizer), and the eight initial
+  credits of each stream come in eight consecutive cycles.
+* core_rst_n alone clears the whole core domain and every node in flight. The register view
+  keeps its values, and the engine returns to the configuration in force once the reset ends.
+* cfg_rst_n alone clears only the AXI4-Lite port, the register view and irq. Traffic goes on.
+* While a domain is in reset its ports accept nothing: the credits, nd_rel_valid and rs_tvalid
+  stay low, and so do axil_awready, axil_wready and axil_arready while cfg_rst_n is asserted.
+* The result receiver must discard a partial packet (fewer than three beats, no rs_tlast)
+  whenever core_rst_n is asserted. After the reset the next beat is always a header beat.
+
+Test
+----
+
+The block is full scan. Shift mode holds test_mode = 1 and scan_en = 1 and runs both clocks at
+5 ns (200 MHz) in phase. In functional mode both must be held at 0. Chains 0 to 5 each pass
+through the two chains of two neighbouring tiles, chain 6 holds the top's core_clk flops and
+chain 7 its cfg_clk flops, so that no chain crosses clocks. The scan flops have only an
+inverted output, so a chain with an odd number of inversions returns its input inverted.
+
+.. BEGIN FIGURES chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - scan_out to scan_in
+     - load at 200 MHz (us)
+   * - 0
+     - scan_in[0], scan_out[0]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 1
+     - scan_in[1], scan_out[1]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 2
+     - scan_in[2], scan_out[2]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 3
+     - scan_in[3], scan_out[3]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 4
+     - scan_in[4], scan_out[4]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 5
+     - scan_in[5], scan_out[5]
+     - core_clk
+     - 4968
+     - true
+     - 24.8
+   * - 6
+     - scan_in[6], scan_out[6]
+     - core_clk
+     - 14857
+     - inverted
+     - 74.3
+   * - 7
+     - scan_in[7], scan_out[7]
+     - cfg_clk
+     - 185
+     - inverted
+     - 0.9
+
+.. END FIGURES chains
+
+Chain 6 is three times the length of the others and sets the test time. Sign-off timed the
+shift mode only. No capture mode was timed, so capture at speed is unchecked. The Liberty
+views give scan_en a setup of about 960 ps against core_clk at SS, longer than a core period,
+which a shift of 5 ns meets.
+
+Views
+-----
+
+``make handoff`` builds the files below in build/handoff from the routed databases, and the
+abstract and both Liberty files are committed in views/. Sign-off's rebuilt check holds the
+committed views equal to the built ones. The GDS, the netlists and the SPEF are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner
+     - rests on
+   * - upb_top.gds
+     - merged layout: the top's cells, the twelve tiles, the SRAMs and fill
+     -
+     - the kit's cell layouts, and the SRAMs as the kit gives them, which is empty cells
+   * - upb_top.lef
+     - abstract: signal pins, supply straps on M8 and M9, obstructions on M1 to M7
+     -
+     - the routed top
+   * - upb_top_slow.lib
+     - timing view of the whole block, with the tiles inside
+     - SS, 0.63 V, 100 C, maximum RC
+     - the kit's SS cells, the tile's SS view, the SRAMs' typical view
+   * - upb_top_fast.lib
+     - the same
+     - FF, minimum RC
+     - the kit's FF cells, the tile's FF view, the SRAMs' typical view
+   * - upb_top.v, upb_tile.v
+     - routed netlists, the top with the tile as a module of its own
+     -
+     -
+   * - upb_top.spef, upb_tile.spef
+     - extracted parasitics of each level, the tile's for every copy
+     - one extraction for all corners
+     - the kit's single set of extraction rules
+   * - upb_top.func.sdc, upb_top.shift.sdc
+     - the sign-off constraints of each mode, written out with their reference registers
+     - both
+     - the routed top
+
+Points to note in the views:
+
+* Each Liberty corner is written in a session of its own, without a driver on the inputs,
+  because a driver at the clock port goes into every arc and two corners in one session give
+  the fast view the slow clock-to-output. Both hid hold misses in the tile's views.
+* One view serves both modes. scan_en and test_mode have arcs against both clocks, and the
+  reset and scan ports have plain setup, hold and clock-to-output against their own clock. In
+  functional mode the chip can bound the reset pins and the scan ports by its own exceptions,
+  as the block's constraints do. axil_bresp[0] and axil_rresp[0] are tied low and have no arc.
+* The setup and hold arcs include the block's 5% derates, but the clock-to-output arcs carry
+  none (see below). The chip must derate the block's delay arcs (``set_timing_derate
+  -cell_delay`` on its instance) by 1.05 late and 0.95 early, and must not derate its check
+  arcs again.
+* No arc holds clock uncertainty, which the chip's own constraints give.
+* Internal paths through the SRAMs rest on their typical-only view with a 10% derate, and are
+  estimates. No port path passes an SRAM, so the port arcs do not rest on it, but scan_in and
+  scan_out of chains 0 to 5 pass the tiles and rest on the tile's views.
+* The SDCs name their reference registers, chosen nearest the mean arrival at SS and FF
+  together, and need none of the sign-off procedures. They keep the input driver
+  (BUFx2_ASAP7_75t_R) and the loads of sign-off, which the port budgets assume. Without the
+  driver the AXI4-Lite inputs read hold 16.2 ps short at SS, because the driver's delay into
+  their own port wire counts towards it, so a chip driver must be at least as slow as that
+  buffer there. ``make handoff-timing`` times the hand-off netlists and SPEF flat under the
+  functional SDC: setup +5.0 ps and hold +29.9 ps at SS, setup +187.5 ps and hold +10.9 ps at
+  FF. Sign-off, with the reference chosen at each corner alone, read setup +7.3 ps at SS.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make correlation`` compares the Liberty arcs with flat timing of both netlists and their
+SPEF (``make flat-timing``), on a few ports of every interface. The flat figure is the arc that
+the flat path implies between the port and the clock port, without the SDC's drivers and
+without uncertainty. The Liberty arc is read at that path's slews at both ports and at the
+port's load, with the pin's own capacitance, which a timer adds to the load. Of the two edges
+the table gives the one that binds in flat timing.
+
+.. BEGIN FIGURES correlation
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - SS view
+     - SS flat
+     - SS flat - view
+     - FF view
+     - FF flat
+     - FF flat - view
+   * - nd_tvalid
+     - setup
+     - -150.0
+     - -148.8
+     - +1.2
+     - -109.2
+     - -109.0
+     - +0.2
+   * - nd_tvalid
+     - hold
+     - 312.1
+     - 311.0
+     - -1.2
+     - 184.9
+     - 184.8
+     - -0.1
+   * - nd_tdata[0]
+     - setup
+     - -140.6
+     - -139.5
+     - +1.2
+     - -107.0
+     - -106.7
+     - +0.3
+   * - nd_tdata[0]
+     - hold
+     - 315.2
+     - 313.9
+     - -1.3
+     - 180.2
+     - 179.8
+     - -0.3
+   * - nd_tdata[127]
+     - setup
+     - -138.4
+     - -137.3
+     - +1.1
+     - -105.8
+     - -105.5
+     - +0.3
+   * - nd_tdata[127]
+     - hold
+     - 309.6
+     - 308.4
+     - -1.2
+     - 180.8
+     - 180.5
+     - -0.3
+   * - nd_tuser[8]
+     - setup
+     - -155.1
+     - -154.3
+     - +0.7
+     - -111.5
+     - -111.2
+     - +0.3
+   * - nd_tuser[8]
+     - hold
+     - 320.0
+     - 318.7
+     - -1.2
+     - 185.6
+     - 185.3
+     - -0.4
+   * - nd_credit
+     - clock to output, late
+     - 750.5
+     - 786.6
+     - +36.1
+     - 386.5
+     - 405.3
+     - +18.8
+   * - nd_credit
+     - clock to output, early
+     - 715.8
+     - 678.9
+     - -36.9
+     - 372.7
+     - 353.8
+     - -18.9
+   * - nd_rel_valid
+     - clock to output, late
+     - 858.9
+     - 900.3
+     - +41.4
+     - 441.2
+     - 462.8
+     - +21.6
+   * - nd_rel_valid
+     - clock to output, early
+     - 816.1
+     - 774.5
+     - -41.5
+     - 426.2
+     - 404.9
+     - -21.4
+   * - nd_rel_slot[8]
+     - clock to output, late
+     - 832.4
+     - 872.9
+     - +40.5
+     - 439.7
+     - 461.3
+     - +21.6
+   * - nd_rel_slot[8]
+     - clock to output, early
+     - 787.4
+     - 747.1
+     - -40.3
+     - 424.5
+     - 403.0
+     - -21.4
+   * - pt_tvalid
+     - setup
+     - -168.0
+     - -166.6
+     - +1.3
+     - -114.7
+     - -114.4
+     - +0.3
+   * - pt_tvalid
+     - hold
+     - 322.8
+     - 321.7
+     - -1.2
+     - 188.8
+     - 188.7
+     - -0.1
+   * - pt_tdata[127]
+     - setup
+     - -132.5
+     - -131.8
+     - +0.7
+     - -104.8
+     - -104.6
+     - +0.2
+   * - pt_tdata[127]
+     - hold
+     - 304.0
+     - 302.8
+     - -1.2
+     - 180.9
+     - 180.6
+     - -0.3
+   * - pt_tlast
+     - setup
+     - -133.6
+     - -132.6
+     - +1.0
+     - -105.0
+     - -104.7
+     - +0.3
+   * - pt_tlast
+     - hold
+     - 305.3
+     - 304.0
+     - -1.2
+     - 180.9
+     - 180.5
+     - -0.4
+   * - pt_credit
+     - clock to output, late
+     - 761.8
+     - 798.4
+     - +36.6
+     - 392.6
+     - 411.5
+     - +18.9
+   * - pt_credit
+     - clock to output, early
+     - 733.6
+     - 695.8
+     - -37.8
+     - 378.6
+     - 359.4
+     - -19.3
+   * - rs_tready
+     - setup
+     - -204.2
+     - -203.3
+     - +0.9
+     - -104.4
+     - -104.1
+     - +0.3
+   * - rs_tready
+     - hold
+     - 431.6
+     - 430.3
+     - -1.3
+     - 223.4
+     - 223.0
+     - -0.4
+   * - rs_tvalid
+     - clock to output, late
+     - 764.0
+     - 800.4
+     - +36.4
+     - 398.4
+     - 417.6
+     - +19.2
+   * - rs_tvalid
+     - clock to output, early
+     - 721.7
+     - 684.5
+     - -37.1
+     - 383.4
+     - 363.9
+     - -19.4
+   * - rs_tdata[0]
+     - clock to output, late
+     - 751.7
+     - 788.0
+     - +36.4
+     - 392.2
+     - 411.4
+     - +19.2
+   * - rs_tdata[0]
+     - clock to output, early
+     - 710.6
+     - 674.5
+     - -36.1
+     - 377.5
+     - 358.5
+     - -19.0
+   * - rs_tdata[127]
+     - clock to output, late
+     - 739.8
+     - 775.3
+     - +35.5
+     - 387.9
+     - 406.8
+     - +18.9
+   * - rs_tdata[127]
+     - clock to output, early
+     - 701.8
+     - 666.0
+     - -35.7
+     - 373.6
+     - 354.9
+     - -18.7
+   * - rs_tlast
+     - clock to output, late
+     - 761.5
+     - 797.7
+     - +36.2
+     - 396.0
+     - 415.1
+     - +19.2
+   * - rs_tlast
+     - clock to output, early
+     - 721.2
+     - 684.3
+     - -36.8
+     - 381.8
+     - 362.4
+     - -19.3
+   * - axil_awvalid
+     - setup
+     - -335.8
+     - -335.5
+     - +0.3
+     - -184.3
+     - -183.4
+     - +0.9
+   * - axil_awvalid
+     - hold
+     - 505.7
+     - 505.2
+     - -0.5
+     - 266.9
+     - 266.8
+     - -0.2
+   * - axil_wdata[31]
+     - setup
+     - -334.1
+     - -332.6
+     - +1.5
+     - -182.2
+     - -181.2
+     - +1.0
+   * - axil_wdata[31]
+     - hold
+     - 479.6
+     - 478.7
+     - -0.9
+     - 253.9
+     - 253.3
+     - -0.6
+   * - axil_araddr[0]
+     - setup
+     - -351.4
+     - -350.7
+     - +0.7
+     - -193.7
+     - -193.2
+     - +0.6
+   * - axil_araddr[0]
+     - hold
+     - 477.2
+     - 476.5
+     - -0.7
+     - 256.9
+     - 256.7
+     - -0.3
+   * - axil_arready
+     - clock to output, late
+     - 884.0
+     - 927.1
+     - +43.1
+     - 455.1
+     - 477.2
+     - +22.2
+   * - axil_arready
+     - clock to output, early
+     - 823.7
+     - 781.9
+     - -41.8
+     - 431.9
+     - 410.0
+     - -21.9
+   * - axil_rdata[31]
+     - clock to output, late
+     - 742.6
+     - 778.5
+     - +35.9
+     - 388.9
+     - 407.6
+     - +18.8
+   * - axil_rdata[31]
+     - clock to output, early
+     - 707.8
+     - 671.6
+     - -36.2
+     - 375.7
+     - 356.6
+     - -19.1
+   * - axil_bvalid
+     - clock to output, late
+     - 768.7
+     - 805.8
+     - +37.1
+     - 395.6
+     - 414.7
+     - +19.1
+   * - axil_bvalid
+     - clock to output, early
+     - 730.3
+     - 693.2
+     - -37.1
+     - 381.4
+     - 362.1
+     - -19.3
+   * - irq
+     - clock to output, late
+     - 743.5
+     - 779.6
+     - +36.1
+     - 387.4
+     - 406.1
+     - +18.7
+   * - irq
+     - clock to output, early
+     - 713.7
+     - 677.3
+     - -36.4
+     - 375.7
+     - 356.5
+     - -19.1
+
+Figures in ps, from the layout of top_route_16.
+Flat timing less the view is -1.3 to +1.5 ps on the inputs' arcs.
+With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is -1.9 to -0.0 ps on the outputs.
+
+.. END FIGURES correlation
+
+The input arcs agree with flat timing to within the interpolation of the tables. The
+clock-to-output arcs are about 5% short for late paths and 5% long for early ones, because the
+timing model leaves the derates out of its delay arcs. A view written with the derates set to 1
+gave the same clock-to-output tables and different setup and hold tables, which shows it.
+Derated as the point above asks, they agree with flat timing.
+
+What was not checked
+--------------------
+
+* The DRC deck ran on 230 of the top's 1,147 windows and 36 of the tile's 45, drawn at random.
+  The rest of the die was not checked against the deck.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, with no
+  device extracted. The top's run took the SRAMs as their LEF pins and traced the tiles to their
+  pins, and the tile's own run traced the inside of the tile.
+* Glitch power is left out of the power figures.
+* The power, the drop and the timing of paths through the SRAMs rest on the SRAMs'
+  typical-only views and assumed power, and are estimates.
+* No capture mode was timed.
+* The abstract was read back with read_lef and its openings were checked against the real
+  shapes near the edge, but no chip-level route onto its pins was tried.
+
+The open rows of the pending list (signoff/pending), none of which stopped the sign-off:
+
+.. BEGIN FIGURES pending
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - row
+     - figure and cause
+   * - flow_upb_tile_place_setup
+     - -105.4 ps at placement (tile_route_4), TNS -505.4 ps: sequencer program counter to its microword register, before any timing repair, with the sequencer's cells padded apart to clear global routing; -72.1 ps in tile_route_2 without the padding; setup meets after the tree and its repair
+   * - flow_upb_top_place_setup
+     - -22.6 ps at placement (top_route_15 and top_route_16), TNS -39.3 ps, before the tree and any repair; within the specification's bar of -43 ps, and listed because the placement check fails on any negative slack; -0.9 ps in top_route_12, -250.0 ps in top_route_3
+   * - flow_upb_top_grt_overflow
+     - 3 tracks on 3 gcell edges after the last global route (top_route_16), two in the band just above tile 2's port edge and one at the die's south edge; 2 in top_route_15, 1 in top_route_12, 4 in top_route_10, 8 with soft blockages at the channel mouths (top_route_11), none in top_route_8; detailed routing ends with no violation
+
+.. END FIGURES pending
+
+Rebuilding the hand-off
+-----------------------
+
+On a new layout, ``make handoff views correlation integration-doc`` rebuilds the files, copies
+the new abstract and Liberty into views/ and refreshes the tables here, from the sign-off
+reports in build/signoff. ``make integration-doc-check`` fails while a table is stale.

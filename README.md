@@ -117,6 +117,10 @@ Other targets:
 * `make upb_tile-place`, `make upb_top-final` and the other stage targets in `flow/flow.mk`
   rebuild a level up to a stage, from a database saved after each stage.
 * `make pictures` draws the layout pictures in doc/img from the routed DEFs.
+* `make handoff` builds the views for the chip's integration in build/handoff (GDS, LEF,
+  Liberty at SS and FF, netlists, SPEF and the SDC of each mode) and checks every port's arcs;
+  `make views`, `make correlation` and `make integration-doc` refresh the committed views, the
+  comparison with flat timing and the tables of doc/integration.rst.
 
 The project needs the machine's `signoff` command, Verilator, OpenROAD, KLayout and
 OpenROAD-flow-scripts with the ASAP7 platform. The synthesis, layout, simulation and
@@ -136,6 +140,7 @@ equivalence tools, with their versions and the step that each runs, are listed i
 | scripts/ | schedule generator, bump generator and own checks |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | designs/ | design descriptions for sign-off |
-| doc/ | plan, interface, schedule, protocol models, design review |
+| doc/ | plan, interface, schedule, protocol models, design review, integration notes |
+| views/ | the top's LEF abstract and Liberty views, as make handoff writes them |
 | runs/ | table of runs, a record of each run that decided something, sign-off figures and excerpts |
 | tools/ | tool-specific make includes, synthesis script, equivalence scripts and notes |
