@@ -109,9 +109,10 @@ Supplies
 
 The block has one supply, VDD and VSS at 0.7 V nominal (0.63 V at SS). Its grid runs M1 and M2
 rails, M5 and M6 straps, M7 straps over the whole die and an M8 and M9 mesh. The M9 straps are
-1.6 um wide, in pairs of VSS and VDD 3.2 um apart, one pair every 21.6 um. The chip must feed the mesh from
-above, at bumps on the M9 straps. Sign-off's drop analysis took each bump as three ideal source
-points on its strap, at the bump's centre and 8 um either side (a 16 um pad), in this pattern:
+1.6 um wide, in pairs of VSS and VDD 3.2 um apart, one pair every 21.6 um. The chip must feed
+the mesh from above, at bumps on the M9 straps. Sign-off's drop analysis took each bump as three
+ideal source points on its strap, at the bump's centre and 8 um either side (a 16 um pad), in
+this pattern:
 
 .. BEGIN FIGURES bumps
 
@@ -159,10 +160,10 @@ points on its strap, at the bump's centre and 8 um either side (a 16 um pad), in
 
 Every strap carries bumps 43.2 um apart. The rows of the two straps of a pair, and those of
 neighbouring pairs, are offset by half that pitch, so that the rails alternate every 21.6 um
-along x and along y. A strap that the keep-out shortens takes only the bumps that fit. With bumps on every
-other strap pair only, the top's drop came to 2.47%, over its budget (top_route_1). The chip
-should therefore place at least this pattern, and the bumps must be at least as wide as the
-16 um pads assumed.
+along x and along y. A strap that the keep-out shortens takes only the bumps that fit. With
+bumps on every other strap pair only, the top's drop came to 2.47%, over its budget
+(top_route_1). The chip should therefore place at least this pattern, with pads at least as
+long along the strap as the 16 um assumed.
 
 The requirements allow a static drop of 3% per rail inside the block, counted from the bump
 points. We split it as follows:
@@ -450,7 +451,7 @@ Points to note in the views:
 
 * Each Liberty corner is written in a session of its own, without a driver on the inputs,
   because a driver at the clock port goes into every arc and two corners in one session give
-  the fast view the slow clock-to-output. Both hid hold misses in the tile's views.
+  the fast view the slow clock-to-output. Both had hidden hold misses in the tile's views.
 * One view serves both modes. scan_en and test_mode have arcs against both clocks, and the
   reset and scan ports have plain setup, hold and clock-to-output against their own clock. In
   functional mode the chip can bound the reset pins and the scan ports by its own exceptions,
@@ -465,12 +466,37 @@ Points to note in the views:
   scan_out of chains 0 to 5 pass the tiles and rest on the tile's views.
 * The SDCs name their reference registers, chosen nearest the mean arrival at SS and FF
   together, and need none of the sign-off procedures. They keep the input driver
-  (BUFx2_ASAP7_75t_R) and the loads of sign-off, which the port budgets assume. Without the
-  driver the AXI4-Lite inputs read hold 16.2 ps short at SS, because the driver's delay into
-  their own port wire counts towards it, so a chip driver must be at least as slow as that
-  buffer there. ``make handoff-timing`` times the hand-off netlists and SPEF flat under the
-  functional SDC: setup +5.0 ps and hold +29.9 ps at SS, setup +187.5 ps and hold +10.9 ps at
-  FF. Sign-off, with the reference chosen at each corner alone, read setup +7.3 ps at SS.
+  (BUFx2_ASAP7_75t_R) and the loads of sign-off, which the port budgets assume. In a single run
+  on top_route_16 without the driver, the AXI4-Lite inputs read hold 16.2 ps short at SS,
+  because the driver's delay into their own port wire counts towards it. A chip driver there
+  must therefore be at least as slow as that buffer.
+
+``make handoff-timing`` times the hand-off netlists and SPEF flat under the functional SDC.
+Sign-off chose the reference register at each corner alone, so its port paths can differ from
+these by the spread of the port registers around the mean.
+
+.. BEGIN FIGURES package
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hand-off, flat setup (ps)
+     - hand-off, flat hold (ps)
+     - sign-off setup (ps)
+     - sign-off hold (ps)
+   * - SS
+     - +5.0
+     - +29.9
+     - +7.3
+     - +27.5
+   * - FF
+     - +187.5
+     - +10.9
+     - +188.4
+     - +7.9
+
+.. END FIGURES package
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

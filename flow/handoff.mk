@@ -116,12 +116,13 @@ SIGNOFF_REPORTS := build/signoff
 integration_figures = python3 scripts/integration_figures.py --doc doc/integration.rst --lef $(HANDOFF_LEF) \
 	--shapes $(TOP_VIEWS)/upb_top.shapes --config signoff/upb_top.toml --pending signoff/pending \
 	--top-report $(SIGNOFF_REPORTS)/upb_top --tile-report $(SIGNOFF_REPORTS)/upb_tile \
-	--netlist $(HANDOFF_DIR)/upb_top.v --netlist $(HANDOFF_DIR)/upb_tile.v --correlation $(HANDOFF_DIR)/correlation.rst
+	--netlist $(HANDOFF_DIR)/upb_top.v --netlist $(HANDOFF_DIR)/upb_tile.v --correlation $(HANDOFF_DIR)/correlation.rst \
+	--package-timing $(HANDOFF_DIR)/timing/upb_top_slow.log $(HANDOFF_DIR)/timing/upb_top_fast.log
 
-integration-doc: correlation $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+integration-doc: correlation handoff-timing $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
 	$(integration_figures)
 
-integration-doc-check: correlation $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+integration-doc-check: correlation handoff-timing $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
 	$(integration_figures) --check
 
 .PHONY: integration-doc integration-doc-check

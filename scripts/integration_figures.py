@@ -190,6 +190,20 @@ def scan_chains(netlists):
     return table(['chain', 'ports', 'clock', 'flops', 'scan_out to scan_in', 'load at 200 MHz (us)'], rows)
 
 
+def package_timing(logs, top):
+    rows = []
+    for corner, log in zip(('SS', 'FF'), logs):
+        figures = dict(re.findall(r'^FLAT (setup_wns_ps|hold_wns_ps) (-?[\d.]+)$', log.read_text(errors='replace'), re.M))
+        if len(figures) != 2 or f'FLAT done upb_top' not in log.read_text(errors='replace'):
+            fail(f'{log} is not a finished flat timing log')
+        signed = top['figures']
+        rows.append([corner, f'{float(figures["setup_wns_ps"]):+.1f}', f'{float(figures["hold_wns_ps"]):+.1f}',
+                     f'{signed[f"setup_slack_func_{corner}_ns"] * 1000:+.1f}',
+                     f'{signed[f"hold_slack_func_{corner}_ns"] * 1000:+.1f}'])
+    return table(['corner', 'hand-off, flat setup (ps)', 'hand-off, flat hold (ps)', 'sign-off setup (ps)',
+                  'sign-off hold (ps)'], rows)
+
+
 def pending(path):
     rows = []
     for line in path.read_text().splitlines():
@@ -210,11 +224,12 @@ def main():
     parser.add_argument('--tile-report', type=Path, required=True)
     parser.add_argument('--netlist', type=Path, action='append', required=True)
     parser.add_argument('--correlation', type=Path, required=True)
+    parser.add_argument('--package-timing', type=Path, nargs=2, required=True, metavar=('SS_LOG', 'FF_LOG'))
     parser.add_argument('--check', action='store_true')
     arguments = parser.parse_args()
 
     for path in [arguments.lef, arguments.shapes, arguments.config, arguments.pending, arguments.correlation,
-                 *arguments.netlist]:
+                 *arguments.netlist, *arguments.package_timing]:
         if not path.is_file():
             fail(f'no file at {path}')
     top, tile = report(arguments.top_report), report(arguments.tile_report)
@@ -230,6 +245,7 @@ def main():
         'clocks': clocks(top, tile),
         'chains': scan_chains(arguments.netlist),
         'correlation': arguments.correlation.read_text().rstrip('\n').split('\n'),
+        'package': package_timing(arguments.package_timing, top),
         'pending': pending(arguments.pending),
     }
 
