@@ -93,13 +93,14 @@ Signal pins stand on the die edge, at least two tracks apart, on M3 to M6.
 
 .. END FIGURES pins
 
-The abstract (views/upb_top.lef) blocks M1 to M7 over the whole die except the keep-out and an
-opening at each pin. An opening is the pin widened by the layer's minimum spacing along the edge
-and deepened by two pitches beyond the pin's inner end, which holds the end-of-line keep-out of
-a wire that ends on the pin. Where another net's wire starts on the pin's own track within that
-depth, the opening ends there, so no metal of another net lies in any opening. The chip must
-reach each pin from outside the die on the pin's own layer and track. M8 and M9 carry only the
-block's supply straps, given as the pins VDD and VSS. The abstract has no cut shapes.
+The abstract (views/upb_top.lef) is written as the tile's is. Within 0.5 um of the die edge it
+gives the real shapes of M1 to M7, and over the rest of the die it blocks those layers whole,
+except in the keep-out. Metal that touches a pin on the pin's layer is given as part of the pin,
+since a router takes an obstruction there for another net. The chip must reach each pin from
+outside the die on the pin's own layer. M8 and M9 carry only the block's supply straps, given as
+the pins VDD and VSS. The abstract has no cut shapes. ``make abstract-route`` places the
+abstract in a test die, wires every signal pin out to the die's edge and routes it, and fails
+on any violation. On top_route_16 all 536 nets routed with none.
 
 Note that the M9 straps reach 9 nm beyond the north and south edges, as the grid was drawn, and
 the abstract gives them so.
@@ -914,8 +915,8 @@ What was not checked
 * The power, the drop and the timing of paths through the SRAMs rest on the SRAMs'
   typical-only views and assumed power, and are estimates.
 * No capture mode was timed.
-* The abstract was read back with read_lef and its openings were checked against the real
-  shapes near the edge, but no chip-level route onto its pins was tried.
+* The abstract was routed onto in a test die with nothing else in it, not in the chip's own
+  floorplan, and without the chip's supply grid over it.
 
 The open rows of the pending list (signoff/pending), none of which stopped the sign-off:
 

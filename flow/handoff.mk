@@ -11,7 +11,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/upb_top.gds $(HANDOFF_DIR)/upb_top.v $(HANDOFF_
 	$(HANDOFF_DIR)/upb_tile.v $(HANDOFF_DIR)/upb_tile.spef
 HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_FILES) arc-check
+handoff: $(HANDOFF_FILES) arc-check abstract-route
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
@@ -54,10 +54,13 @@ $(HANDOFF_DIR)/upb_top_%.lib: $(TOP_VIEWS)/upb_top_%.raw.lib flow/scripts/stamp_
 	mkdir -p $(@D)
 	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_top_views.tcl (make handoff), corner $*"
 
-$(HANDOFF_LEF): $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes flow/scripts/abstract_top.py \
-		flow/scripts/abstract_pins.py
+# As for the tile, metal that touches a pin on its layer joins the pin first.
+$(TOP_VIEWS)/upb_top.pinned.lef: $(TOP_VIEWS)/upb_top.raw.lef flow/scripts/abstract_pins.py
+	python3 flow/scripts/abstract_pins.py $< $@
+
+$(HANDOFF_LEF): $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes flow/scripts/abstract_top.py
 	mkdir -p $(@D)
-	python3 flow/scripts/abstract_top.py $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes $@
+	python3 flow/scripts/abstract_top.py $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes $@
 
 # SDC OF EACH MODE
 # Written from the routed top with both corners loaded, so that the port budgets name their
@@ -74,6 +77,19 @@ $(TOP_VIEWS)/upb_top.%.raw.sdc: constraints/upb_top.%.sdc $(upb_top_RESULTS)/6_f
 $(HANDOFF_DIR)/upb_top.%.sdc: $(TOP_VIEWS)/upb_top.%.raw.sdc flow/scripts/stamp_view.py
 	mkdir -p $(@D)
 	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_mode_sdc.tcl (make handoff), mode $*"
+
+# ABSTRACT IN A TEST DIE
+# Every signal pin wired out to a test die around the block and routed; any violation fails.
+ROUTE_DIR := $(TOP_VIEWS)/route
+
+abstract-route: $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_top_slow.lib flow/scripts/abstract_route.tcl
+	mkdir -p $(ROUTE_DIR)
+	ROUTE_LEF=$(HANDOFF_LEF) ROUTE_LIB=$(HANDOFF_DIR)/upb_top_slow.lib ROUTE_MACRO=upb_top ROUTE_DIR=$(ROUTE_DIR) \
+	  $(call pnr_script,flow/scripts/abstract_route.tcl) > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	grep '^ROUTE nets' $(ROUTE_DIR)/route.log
+	grep -q '^ROUTE nets [0-9]* violations 0$$' $(ROUTE_DIR)/route.log
+
+.PHONY: abstract-route
 
 # ARCS OF THE TIMING VIEWS
 # Each port's domain, from the interface note. Chains 0 to 6 shift on core_clk and chain 7 on

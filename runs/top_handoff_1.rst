@@ -82,9 +82,28 @@ hold, so the SDC keeps it without the library's name, and the integration notes 
 setup of +5.0 ps at SS lies below sign-off's +7.3 ps because the written SDC's reference
 register is the one nearest the mean at both corners together.
 
+The abstract
+------------
+
+The first abstract blocked M1 to M7 over the whole die but for an opening at each pin, as wide
+as the pin and the minimum spacing on either side. Routed in a test die with every signal pin
+wired out, it left 1,195 violations:
+
+.. code-block:: text
+
+   Violations left: 344 Lef58EolKeepOut on M4, 323 Metal Spacing on M4, 189 Metal Spacing on M2,
+   172 Lef58SpacingEndOfLine on M4, 154 Metal Spacing on M6, 6 Metal Spacing on M5, 3 Short on M2,
+   3 Short on M3.
+   ROUTE nets 536 violations 1195
+
+A block-wide obstruction counts as wide metal, which needs 0.072 um on M4 where the openings
+left 0.024. Real neighbours at the edge are minimum-width wires, and some are wide straps, so
+no single design-rule width would be true of them. The abstract is now written as the tile's:
+real shapes within 0.5 um of the edge, the rest blocked, the keep-out opened again, and the metal
+that touches a pin moved into it. The same test routes all 536 nets with no violation, and make
+handoff runs it.
+
 Not checked
 -----------
 
-The abstract's openings were checked against the real shapes within 0.5 um of the edge, and
-five of them end short where another net's wire starts on the pin's track. No route of a chip
-onto the abstract was tried.
+The test die holds only the block, without the chip's grid or neighbours.
