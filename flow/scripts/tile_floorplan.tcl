@@ -43,6 +43,10 @@ set x0 [expr {([$core xMin] + round($::env(MUL_STRIP) * $dbu)) / [$site getWidth
 set x1 [expr {([$core xMax] - round($::env(ADD_STRIP) * $dbu)) / [$site getWidth] * [$site getWidth]}]
 set width [expr {$x1 - $x0}]
 set height [expr {$area / ($::env(REGFILE_UTILIZATION) / 100.0) * $dbu * $dbu / $width}]
+
+# Every bit slice below needs six rows for its 24 entries in four columns, however few cells the
+# file's logic takes.
+set height [expr {max($height, 32 * 6 * [$site getHeight])}]
 set height [expr {int(ceil($height / $row_pair)) * $row_pair}]
 set y0 [expr {(([$core yMin] + [$core yMax] - $height) / 2) / $row_pair * $row_pair}]
 set y1 [expr {$y0 + $height}]
