@@ -137,6 +137,18 @@ module upb_regfile (
     end
   end
 
+  // LOAD PORT
+  // The iterative result shares the load port in a cycle without a load write. It writes one half
+  // of its pair, so an entry has three write sources and the data are selected here, once.
+  logic [3:0]  load_pair;
+  logic [1:0]  load_half;                   // write enables of the even and the odd entry
+  logic [63:0] load_data;
+
+  assign load_pair = lw_valid ? lw_pair : iw_addr[4:1];
+  assign load_half[0] = lw_valid | (iw_valid & ~iw_addr[0]);
+  assign load_half[1] = lw_valid | (iw_valid & iw_addr[0]);
+  assign load_data = lw_valid ? lw_data : {iw_data, iw_data};
+
   // ENTRIES
   // An entry has no reset: with every write select low its gate opens in reset and loads zero.
   logic [ENTRIES-1:0][31:0] entry;  // packed, so that each entry is a plain register and no memory
@@ -145,23 +157,20 @@ module upb_regfile (
     logic        mul_write;
     logic        add_write;
     logic        load_write;
-    logic        iter_write;
     logic        entry_clk;
     logic [31:0] entry_next;
 
     assign mul_write = mul_port_valid & (mul_port_addr == 5'(i));
     assign add_write = add_port_valid & (add_port_addr == 5'(i));
-    assign load_write = lw_valid & (lw_pair == 4'(i / 2));
-    assign iter_write = iw_valid & (iw_addr == 5'(i));
+    assign load_write = load_half[i % 2] & (load_pair == 4'(i / 2));
 
     assign entry_next = ({32{mul_write}} & mul_port_data)
                       | ({32{add_write}} & add_port_data)
-                      | ({32{load_write}} & lw_data[32 * (i % 2) +: 32])
-                      | ({32{iter_write}} & iw_data);
+                      | ({32{load_write}} & load_data[32 * (i % 2) +: 32]);
 
     upb_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (mul_write | add_write | load_write | iter_write | reset_active),
+      .enable      (mul_write | add_write | load_write | reset_active),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
