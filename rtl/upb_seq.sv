@@ -52,19 +52,54 @@ module upb_seq (
   input  logic [3:0]  lw_pair
 );
 
-  localparam int WORD_W = 69;
+  // MICROWORD
+  typedef struct packed {
+    logic       last;                       // end of the program
+    logic       take_radius;
+    logic       wait_iter;
+    logic [4:0] read_dst;
+    logic [4:0] read_addr;
+    logic [1:0] read_kind;
+    logic       read_valid;
+    logic [3:0] req_pair;
+    logic [2:0] req_child;
+    logic [2:0] req_word;
+    logic       req_write;
+    logic       req_valid;
+    logic [4:0] add_dst;
+    logic       add_negate;
+    logic [4:0] add_b;
+    logic [4:0] add_a;
+    logic [3:0] add_child;
+    logic       add_valid;
+    logic [4:0] mul_dst;
+    logic [4:0] mul_b;
+    logic [4:0] mul_a;
+    logic [3:0] mul_child;
+    logic       mul_valid;
+  } microword_t;
 
   // PROGRAM COUNTER AND MICROWORD
-  logic              launch;
-  logic [7:0]        pc;
-  logic [WORD_W-1:0] word;
-  logic [WORD_W-1:0] rom_word;
+  logic       launch;
+  logic [7:0] pc;                           // address of the word after the next
+  microword_t rom_word;
+  microword_t first_word;
+  microword_t next_word;
+  microword_t word_next;
+  microword_t word;
 
-  // The program counter rests at 0 between nodes, so the first word is already read when a
-  // node starts and the start signal stays off the ROM address.
+  // The ROM is read one cycle ahead into next_word, whose input is the ROM alone, so the decode
+  // has the whole cycle. The program counter rests at 1 between nodes, so next_word holds word 1
+  // when a node starts and the start signal stays off the ROM address. Word 0 comes from a copy
+  // of the ROM at a constant address, which reduces to a function of leaf.
   upb_seq_rom u_rom (
     .addr ({leaf, pc}),
     .word (rom_word)
+  );
+
+  upb_seq_rom u_first_word (
+    .addr ({leaf, 8'd0}),
+    .word (first_word)
   );
 
   // MICROWORD FIELDS
@@ -82,30 +117,30 @@ module upb_seq (
   logic       take_radius_field;
   logic       end_field;
 
-  assign mul_valid_field = word[0];
-  assign mul_child = word[4:1];
-  assign mul_a_sel = word[9:5];
-  assign mul_b_sel = word[14:10];
-  assign mul_dst = word[19:15];
-  assign add_valid_field = word[20];
-  assign add_child = word[24:21];
-  assign add_a_sel = word[29:25];
-  assign add_b_sel = word[34:30];
-  assign add_negate = word[35];
-  assign add_dst = word[40:36];
-  assign req_valid = word[41];
-  assign req_write = word[42];
-  assign ld_word = word[45:43];
-  assign st_word = word[45:43];
-  assign req_child = word[48:46];
-  assign ld_pair = word[52:49];
-  assign read_valid_field = word[53];
-  assign read_kind = word[55:54];
-  assign read_addr = word[60:56];
-  assign read_dst = word[65:61];
-  assign wait_iter = word[66];
-  assign take_radius_field = word[67];
-  assign end_field = word[68];
+  assign mul_valid_field = word.mul_valid;
+  assign mul_child = word.mul_child;
+  assign mul_a_sel = word.mul_a;
+  assign mul_b_sel = word.mul_b;
+  assign mul_dst = word.mul_dst;
+  assign add_valid_field = word.add_valid;
+  assign add_child = word.add_child;
+  assign add_a_sel = word.add_a;
+  assign add_b_sel = word.add_b;
+  assign add_negate = word.add_negate;
+  assign add_dst = word.add_dst;
+  assign req_valid = word.req_valid;
+  assign req_write = word.req_write;
+  assign ld_word = word.req_word;
+  assign st_word = word.req_word;
+  assign req_child = word.req_child;
+  assign ld_pair = word.req_pair;
+  assign read_valid_field = word.read_valid;
+  assign read_kind = word.read_kind;
+  assign read_addr = word.read_addr;
+  assign read_dst = word.read_dst;
+  assign wait_iter = word.wait_iter;
+  assign take_radius_field = word.take_radius;
+  assign end_field = word.last;
 
   // SQUASH
   // An op of child c is squashed when c is not below the node's count.
@@ -113,9 +148,29 @@ module upb_seq (
     return ~child[3] | ({1'b0, child[2:0]} < children);
   endfunction
 
+  // HAZARD DECODE
+  // The pairs that a word reads and its need of a request slot are decoded from the word that
+  // the microword register takes next, and registered beside it. The stall then takes only a few
+  // gates after pending and can_issue.
+  logic [11:0] read_pairs;
+  logic        request_slot;
+
+  function automatic logic [11:0] pair_of(input logic [4:0] code);
+    return (code[4] & code[3]) ? 12'd0 : 12'd1 << code[4:1];   // codes 24 to 31 read no entry
+  endfunction
+
+  function automatic logic [11:0] pairs_read(input microword_t w);
+    return ({12{w.mul_valid}} & (pair_of(w.mul_a) | pair_of(w.mul_b)))
+         | ({12{w.add_valid}} & (pair_of(w.add_a) | pair_of(w.add_b)))
+         | ({12{w.read_valid}} & pair_of(w.read_addr));
+  endfunction
+
+  function automatic logic slot_wanted(input microword_t w, input logic [3:0] children);
+    return w.req_valid & (w.req_write | live({1'b1, w.req_child}, children));
+  endfunction
+
   // INTERLOCKS
   logic [11:0] pending;
-  logic [15:0] pending_codes;
   logic        iter_pending;
   logic        load_hazard;
   logic        iter_hazard;
@@ -123,19 +178,11 @@ module upb_seq (
   logic        load_live;
   logic        iter_issue;
 
-  function automatic logic waits(input logic [4:0] code, input logic [15:0] pairs);
-    return ~(code[4] & code[3]) & pairs[code[4:1]];
-  endfunction
-
-  assign pending_codes = {4'd0, pending};
-
   assign load_live = req_valid & ~req_write & live({1'b1, req_child}, count);
-  assign load_hazard = (mul_valid_field & (waits(mul_a_sel, pending_codes) | waits(mul_b_sel, pending_codes)))
-                     | (add_valid_field & (waits(add_a_sel, pending_codes) | waits(add_b_sel, pending_codes)))
-                     | (read_valid_field & waits(read_addr, pending_codes));
+  assign load_hazard = |(read_pairs & pending);
   assign iter_hazard = (wait_iter & iter_pending)
                      | (read_valid_field & read_kind[1] & (iter_pending | iter_busy));
-  assign request_hazard = (load_live | (req_valid & req_write)) & ~can_issue;
+  assign request_hazard = request_slot & ~can_issue;
   assign stall = running & (load_hazard | iter_hazard | request_hazard);
 
   // ISSUE
@@ -156,23 +203,43 @@ module upb_seq (
   // SEQUENCING
   assign launch = start & ~running;
 
+  always_comb begin
+    if (launch) begin
+      word_next = first_word;
+    end else if (running & end_field) begin
+      word_next = '0;
+    end else if (running) begin
+      word_next = next_word;
+    end else begin
+      word_next = word;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      pc <= '0;
-      word <= '0;
-    end else if (launch) begin
-      running <= 1'b1;
       pc <= 8'd1;
-      word <= rom_word;
-    end else if (running & end_field) begin
-      running <= 1'b0;
-      pc <= '0;
       word <= '0;
-    end else if (running) begin
-      pc <= pc + 8'd1;
-      word <= rom_word;
+      read_pairs <= '0;
+      request_slot <= 1'b0;
+    end else begin
+      if (launch) begin
+        running <= 1'b1;
+        pc <= 8'd2;
+      end else if (running & end_field) begin
+        running <= 1'b0;
+        pc <= 8'd1;
+      end else if (running) begin
+        pc <= pc + 8'd1;
+      end
+      word <= word_next;
+      read_pairs <= pairs_read(word_next);
+      request_slot <= slot_wanted(word_next, count);
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    next_word <= rom_word;
   end
 
   // PENDING LOADS

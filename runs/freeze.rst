@@ -74,3 +74,72 @@ entry 18, beside the reciprocal in entry 19). Every node is checked against the 
 failed with the iterative result's write enable of the even half dropped, and collide also
 failed with the result taken while a load wrote. Every tile port gave the RTL of record's value
 in every cycle of all twelve runs.
+
+RTL freeze: the sequencer's microprogram read
+=============================================
+
+tile_route_4 meets sign-off, but its placement reads -105.4 ps before any repair, against the
+specification's bar of -43 ps. The path runs from the sequencer's program counter through the
+microprogram ROM (upb_seq_rom) and the microword register's hold and clear into that register.
+The placement padding on the sequencer's cells, which global routing needs, spreads the ROM's
+decode (tile_route_2 read -72.1 ps without it, on the dispatch path).
+
+.. code-block:: text
+
+   u_seq/word[40]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  790.17  895.54 -105.37 (VIOLATED)
+   u_seq/iter_addr[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  792.70  846.77  -54.07 (VIOLATED)
+        2   10.5  167.6  112.7  667.4 ^ u_seq/_3384_/Y (OA331x1_ASAP7_75t_R)
+        1   10.2  163.4  131.8  799.1 ^ u_seq/_3391_/Y (AO32x1_ASAP7_75t_R)
+
+The ROM is now read one cycle ahead. A prefetch register (next_word) takes the ROM's word at
+every edge of the datapath clock, with nothing in front of it, and the microword register takes
+next_word. The program counter holds the address of the word after next and rests at 1 between
+nodes, so next_word holds word 1 when a node starts. Word 0 comes from a second ROM instance at a
+constant address, which synthesis reduces to constants. The microword register keeps its hold,
+clear and reset, so it holds the same word as before in every cycle. The ROM and the schedule
+are unchanged, and every tile port gave the RTL of record's value in every cycle of all twelve
+bench runs.
+
+The prefetch register alone put 69 more padded flops into the sequencer's band. The load
+interlock's logic was then placed partly north of the file, and the path from the microword
+through the interlock into the load/store unit crossed the tile three times. The pairs that a
+word reads and its need of a request slot are therefore decoded from the word that the
+microword register takes next and registered beside it (read_pairs, request_slot), so that the
+stall is the pending bits ANDed with read_pairs and a few gates more. The iterative unit's
+enable paths (-54.1 ps before) lost the interlock's decode as well.
+
+Each trial ran from synthesis through placement with the padding and the held outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - WNS at placement (ps)
+     - TNS (ps)
+     - worst path
+   * - RTL of record
+     - -105.4
+     - -505.4
+     - pc[3], ROM, hold and clear into word[40]
+   * - ROM straight into the microword register, without hold or clear
+     - -134.9
+     - -213.6
+     - pc[0], ROM into word[38]
+   * - prefetch register
+     - -133.8
+     - -13,682.4
+     - word[57], load interlock into u_lsu/tag_busy[15]
+   * - prefetch register and registered hazard decode (tile_place_12)
+     - -20.9
+     - -31.1
+     - pc[2], ROM into next_word[40]
+
+A further trial that also took the stall off the iterative unit's operation and destination
+enables read +9.4 ps on the same ROM path. That change was left out, because those paths had
+106 ps to spare once the hazard decode was registered, and the difference shows the placer's
+spread on this path. In tile_place_12 the worst paths elsewhere have 32 ps (load/store unit),
+37 ps (multiply and add pipes) and 64 ps (register file) to spare, and hold is met (+1.7 ps).
+
+The sequencer synthesizes to 2,187 cells (257.5 um2) against 1,899 (212.9 um2), with 82 more
+flops. With both changes the tile has 14,549 cells (2,107.4 um2) against 15,146 (2,142.0 um2).
+The clock tree, routing and the sign-off of a layout were not run on this RTL, nor the top.
