@@ -51,7 +51,9 @@
       "+test=reset +seed=8",
       "+test=special +seed=5",
       "+test=wide +seed=9",
-      "+test=congested +seed=10"
+      "+test=congested +seed=10",
+      "+test=collide +seed=11",
+      "+test=adjacent +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,6 +16,14 @@ module upb_tile_tb;
   // takes is in the second cycle after core_rst_n rises.
   localparam int RESET_RELEASE = 2;
 
+  // Cycles after dsp_valid of the iterative reads in a node that has not stalled, for the
+  // internal and the leaf program: the reciprocal is word 40 of both, the square root word 98 and
+  // word 80 (Tile schedule), and they must follow the schedule when it is rebuilt. A result is
+  // valid 16 cycles after the read of a reciprocal and 14 after that of a square root, and waits
+  // at the load port while a load is written.
+  localparam int ITERATIVE_READ [2][2] = '{'{43, 101}, '{43, 83}};    // [leaf][square root]
+  localparam int ITERATIVE_RESULT [2] = '{16, 14};
+
   // PORTS
   logic core_clk;
   logic core_rst_n;
@@ -72,6 +80,7 @@ module upb_tile_tb;
   bit special_values;
   bit wide_values;                         // node magnitudes over the whole exponent range
   bit mid_resets;
+  bit meet_results;                         // a held load response meets an iterative result
 
   // RANDOM NUMBERS
   // The bench keeps its own generator so that a run repeats in every simulator.
@@ -131,9 +140,17 @@ module upb_tile_tb;
     int reset_after;                        // cycles from dsp_valid to core_rst_n, or -1
     int reset_length;
     bit bound;                              // eight-child node or full leaf
+    int hold_read;                          // iterative read after dsp_valid, or -1
+    int hold_write;                         // cycle after dsp_valid of the held load's first write
   } job_t;
 
   job_t jobs[$];
+
+  typedef struct {
+    logic leaf;
+    logic square_root;
+    int offset;                             // held load's first write, from the result's first cycle
+  } meeting_t;
 
   function automatic job_t make_job(input int count, input logic leaf, input bit special);
     job_t job;
@@ -209,6 +226,8 @@ module upb_tile_tb;
     job.ack_delay = 0;
     job.reset_after = -1;
     job.reset_length = RESET_MIN_CYCLES;
+    job.hold_read = -1;
+    job.hold_write = -1;
     return job;
   endfunction
 
@@ -271,6 +290,8 @@ module upb_tile_tb;
   int busy_until;
   int busy_cycles;
   int credit_starved;
+  bit held;
+  int held_loads;
 
   // NODE IN FLIGHT AND PACKER STATE
   bit in_flight;
@@ -411,10 +432,28 @@ module upb_tile_tb;
     if (memory_delays && below(3) == 0)
       slot += 1 + below(12);
     slot = free_slot(slot, beats);
+
+    // The first load that the tile sends after the iterative read is answered so that its first
+    // beat reaches the register file in the planned cycle. Its consumer may stall the tile, but
+    // the iterative unit runs on. Every response taken before it has an earlier slot, so the
+    // planned slots are free.
+    if (!request.write && !held && current.hold_read >= 0 &&
+        request.arrival > dispatch_cycle + current.hold_read) begin
+      int target;
+      target = dispatch_cycle + current.hold_write - 1;   // the tile registers the response
+      held = 1'b1;
+      if (slot > target)
+        fail($sformatf("load %h cannot be held for cycle %0d after dispatch", request.addr,
+                       current.hold_write));
+      else
+        slot = target;
+      held_loads++;
+    end
+
     responses++;
     if (slot == request.arrival + RESPONSE_LATENCY)
       prompt_responses++;
-    else if (!memory_delays && cycle == request.arrival + 1)
+    else if (!memory_delays && !meet_results && cycle == request.arrival + 1)
       fail($sformatf("memory model answered %h after %0d cycles", request.addr,
                      slot - request.arrival));
 
@@ -471,6 +510,8 @@ module upb_tile_tb;
       // both the response and ret_valid pass a port register
       if (writes_outstanding != 0 || last_write_response > now - 2)
         fail($sformatf("retire with %0d write responses outstanding", writes_outstanding));
+      if (current.hold_read >= 0 && !held)
+        fail($sformatf("slot %0d retired before a load was held", current.node.slot));
       if (ret_radius !== current.expected.radius)
         fail($sformatf("slot %0d radius: tile %h, model %h", current.node.slot, ret_radius,
                        current.expected.radius));
@@ -513,6 +554,7 @@ module upb_tile_tb;
     load_children(current);
     for (int w = 0; w < 5; w++)
       written[w] = 0;
+    held = 1'b0;
     dsp_node <= node_pack(current.node);
     dsp_valid <= 1'b1;
     dispatch_cycle = now + 1;
@@ -653,6 +695,33 @@ module upb_tile_tb;
         end
         jobs.push_back(job);
       end
+    end else if (meet_results) begin
+      // Eight-child nodes and full leaves, so that every load issues. No load of a leaf is in
+      // flight near its reciprocal (entry 19), so leaves meet the loads with their square root,
+      // which goes to entry 18 of the same pair. A particle's two beats are written in
+      // consecutive cycles.
+      meeting_t meetings [$];
+      if (test_name == "collide") begin
+        meetings.push_back('{1'b0, 1'b0, 0});
+        meetings.push_back('{1'b0, 1'b1, 0});
+        meetings.push_back('{1'b1, 1'b1, 0});
+        meetings.push_back('{1'b1, 1'b1, -1});
+      end else begin
+        meetings.push_back('{1'b0, 1'b0, -2});
+        meetings.push_back('{1'b0, 1'b1, -1});
+        meetings.push_back('{1'b0, 1'b1, 1});
+        meetings.push_back('{1'b1, 1'b1, -2});
+        meetings.push_back('{1'b1, 1'b1, 1});
+      end
+      for (int i = 0; i < 12; i++) begin
+        meeting_t meeting;
+        meeting = meetings[i % meetings.size()];
+        job = make_job(8, meeting.leaf, 1'b0);
+        job.hold_read = ITERATIVE_READ[meeting.leaf][meeting.square_root];
+        job.hold_write = job.hold_read + ITERATIVE_RESULT[meeting.square_root] + meeting.offset;
+        job.gap = below(4);
+        jobs.push_back(job);
+      end
     end else begin
       jobs_wanted = 48;
       for (int i = 0; i < jobs_wanted; i++) begin
@@ -718,6 +787,7 @@ module upb_tile_tb;
     special_values = test_name == "special";
     wide_values = test_name == "wide";
     mid_resets = test_name == "reset";
+    meet_results = test_name == "collide" || test_name == "adjacent";
 
     errors = 0;
     now = 0;
@@ -733,6 +803,8 @@ module upb_tile_tb;
     prompt_responses = 0;
     busy_cycles = 0;
     credit_starved = 0;
+    held = 1'b0;
+    held_loads = 0;
     bound_cycles = '{0, 0};
     idle_since = 0;
     clear_memory_model();
@@ -772,6 +844,8 @@ module upb_tile_tb;
         fail($sformatf("congestion held the tile without credits in only %0d cycles",
                        credit_starved));
     end
+    if (meet_results)
+      $display("%0d loads held to meet an iterative result", held_loads);
     if (test_name == "workload") begin
       $display("eight-child nodes retire within %0d cycles, full leaves within %0d",
                bound_cycles[0], bound_cycles[1]);
