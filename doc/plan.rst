@@ -125,8 +125,11 @@ operand).
 
 * Register file: 24 entries of 32 bits, read ports 1 to 4 for the two pipes, port 5 captured
   in a register at the file's edge, and write ports for the multiply result, the add result
-  and the load pair. Reads and the bypass from both pipes' write-port registers reach the
-  operand flops in one cycle. The microcode selects each operand's source statically, so no
+  and the load pair. The iterative result shares the load port: in a cycle without a load
+  write it writes one half of its pair, with the pair address, a write enable for each half and
+  the data selected once at the file's edge, so every entry has exactly three write sources.
+  Reads and the bypass from both pipes' write-port registers reach the operand flops in one
+  cycle. The microcode selects each operand's source statically, so no
   address comparator sits on that path.
 * Multiply pipe: radix-4 Booth, compressor tree and a prefix final adder, three stages.
 * Add pipe: align, prefix mantissa adder with leading-zero count, normalize and round, three
@@ -135,6 +138,11 @@ operand).
   rounded.
 * Load/store unit: a request queue of four, bypassed when empty, 16 tags and the tag table
   that steers each response to its register pair.
+
+The sequencer reads its microprogram one cycle ahead. A prefetch register takes the ROM's word
+with no logic in front of it, the program counter runs one word ahead of the microword
+register, and the pairs that the next word reads are decoded a cycle early and registered. The
+schedule and every tile port stay the same cycle for cycle.
 
 Loads are the only variable latency. The sequencer keeps a pending bit for every pair that
 waits for a load or an iterative result, and stalls the whole datapath when an operation
