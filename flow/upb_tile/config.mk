@@ -19,12 +19,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# The outline came from 64% of the frozen netlist's cell area with the height twice the width, and
-# stays fixed since. The width is a whole number of sites and the height of row pairs, so that a
-# flipped tile keeps its rails in step.
 export CORE_UTILIZATION = 64
 export CORE_ASPECT_RATIO = 2
-export TILE_OUTLINE = 42.552 85.320
 export CORE_MARGIN = 0
 # The add pipe has about half the multiply pipe's cells, so its strip is narrower and the file
 # gains the difference.
