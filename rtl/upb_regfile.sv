@@ -138,7 +138,7 @@ module upb_regfile (
   end
 
   // LOAD PORT
-  // The iterative result shares the load port in a cycle without a load write. It writes one half
+  // The iterative result takes the load port in a cycle without a load write. It writes one half
   // of its pair, so an entry has three write sources and the data are selected here, once.
   logic [3:0]  load_pair;
   logic [1:0]  load_half;                   // write enables of the even and the odd entry

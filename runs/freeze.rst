@@ -48,7 +48,7 @@ from the multiply port, the add port or the load port.
 
    * - synthesized (this change alone)
      - RTL of record
-     - load port shared
+     - one load port
    * - register file cells
      - 5,570
      - 4,854

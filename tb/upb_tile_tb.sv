@@ -696,7 +696,7 @@ module upb_tile_tb;
         jobs.push_back(job);
       end
     end else if (meet_results) begin
-      // Eight-child nodes and full leaves, so that every load issues. No load of a leaf is in
+      // Eight-child nodes and full leaves, so that no load is squashed. No load of a leaf is in
       // flight near its reciprocal (entry 19), so leaves meet the loads with their square root,
       // which goes to entry 18 of the same pair. A particle's two beats are written in
       // consecutive cycles.
