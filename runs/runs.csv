@@ -46,3 +46,4 @@ top_route_13,71f2768,upb_top,route,40.4,0.0,10.6,2 tracks,8,,
 top_route_14,9d7a683,upb_top,route,1.4,0.0,10.6,2 tracks,8,,
 top_route_15,c14c8e1,upb_top,route,1.4,0.0,10.6,2 tracks,0,12940.4,89667
 top_route_16,8a1082e,upb_top,route,11.9,0.0,10.3,3 tracks,0,13042.5,89695
+tile_place_12,713e19c,upb_tile,place,-20.9,-31.1,1.7,,,2391.8,15725
