@@ -121,13 +121,17 @@ Tile
 
 The tile is a statically scheduled FP32 engine. Each cycle the sequencer issues one
 multiply, one add, one load request and one read on port 5 (store data or an iterative
-operand).
+operand). It reads its microprogram ROM one cycle ahead into a prefetch register, from which
+the microword register loads, and the pairs that the next word reads are decoded and
+registered with it. Both decodes are thus done a cycle before the word is used.
 
 * Register file: 24 entries of 32 bits, read ports 1 to 4 for the two pipes, port 5 captured
   in a register at the file's edge, and write ports for the multiply result, the add result
-  and the load pair. Reads and the bypass from both pipes' write-port registers reach the
-  operand flops in one cycle. The microcode selects each operand's source statically, so no
-  address comparator sits on that path.
+  and the load pair. The iterative result takes the load port in a cycle without a load write,
+  with the write enable of one half only, so every entry has three write sources. Reads and
+  the bypass from both pipes' write-port registers reach the operand flops in one cycle. The
+  microcode selects each operand's source statically, so no address comparator sits on that
+  path.
 * Multiply pipe: radix-4 Booth, compressor tree and a prefix final adder, three stages.
 * Add pipe: align, prefix mantissa adder with leading-zero count, normalize and round, three
   stages. Issue to dependent issue is four cycles in both pipes.
@@ -256,10 +260,11 @@ The floorplan follows the data flow from west to east.
   M8 and M9 carry only power.
 
 As routed (run tile_route_4), the tile is 42.6 x 85.3 um at 64% starting utilization, from
-64% of the scan netlist's cell area with the height twice the width. The register file's fence
-is 29.5 x 51.8 um in the middle of the tile, filled to 64%, with each operand bit in its own
-horizontal slice: the bit's 24 entries in four columns ten sites apart in the middle, the
-multiply operand flops on the west edge and the add and port 5 flops on the east edge. The
+64% of the scan netlist's cell area with the height twice the width, and held since the RTL
+freeze. The register file's fence is 29.5 x 51.8 um in the middle of the tile, filled to 64%
+(and never under six rows a bit), with each operand bit in its own horizontal slice: the bit's
+24 entries in four columns ten sites apart in the middle, the multiply operand flops on the
+west edge and the add and port 5 flops on the east edge. The
 multiply pipe is fenced in an 8 um strip to the west and the add pipe, with about half the
 cells, in a 5 um strip to the east. The iterative unit is fenced south-east of the file, in a
 fence sized for its cells at 64%, and the sequencer takes the rest of the band to the west,
@@ -268,8 +273,10 @@ net is 24.3 um routed, because each scan chain takes the file's flops as one run
 and leaves the fence at one edge. Global routing keeps back 0.10 of M4 to M6 instead of the
 platform's 0.25, since no cell pin stands there and the straps' via stacks are obstructions
 already, and it ends with no overflow (17 edges in tile_route_2, runs/tile_route_3.rst and
-runs/tile_route_4.rst). With the padding, placement reads -105.4 ps on the sequencer's own path, against -72.1 ps on
-the dispatch path in tile_route_2.
+runs/tile_route_4.rst). With the padding, placement read -105.4 ps in tile_route_4 on the
+sequencer's path through its ROM, against -72.1 ps on the dispatch path in tile_route_2. With
+the ROM read one cycle ahead it reads -20.9 ps (run tile_place_12), within the specification's
+bar of -43 ps.
 
 The top is 366.8 x 300.8 um (1.22:1), with a west strip of 61.4 um, a band of 130 um, tiles in
 two rows of six with 10 um channels and tile 11 moved south below the keep-out. The band was
@@ -375,6 +382,15 @@ assertion of the tile now waits until the tile's reset has been low for eight cy
 half the shortest reset, which the random contents of the synchronizer and the reset tree
 cannot give. Synthesis drops the registers that count this, and both levels' netlists are byte
 for byte those of the freeze, so the layouts stand. The RTL of record is therefore 2fd992e.
+
+Two more changes of the tile follow, each recorded with its figures in the run records of the
+freeze. A review of the design found four write sources at every register file entry against
+the three write ports above, and the iterative result now writes through the load port (commit
+f6f653c). The placement of tile_route_4 missed the specification's bar of -43 ps on the
+sequencer's ROM path, and the ROM is now read one cycle ahead (commit 713e19c). Neither changes
+the tile's ports in any cycle of the testbench or the schedule, but both change the netlist.
+The tile's layout from this RTL has been placed only (tile_place_12). It must be routed and
+signed off again, and the top then takes its new views.
 
 Verification
 ------------
