@@ -8,7 +8,7 @@ CI_OUT := build/ci
 CHECK_NETLISTS := build/checks/netlists
 
 .PHONY: test signoff layouts function unit-tests schedule-check early flow-slack reset-check scan-check \
-	target-check bumps-check flat-timing overflow-check
+	target-check bumps-check flat-timing overflow-check hold-classes
 
 # CI
 # The README's test command. Everything it needs is rebuilt from the checkout: both levels go
@@ -105,6 +105,28 @@ flat-timing: $(upb_top_RESULTS)/6_final.odb $(upb_tile_RESULTS)/6_final.odb flow
 	done
 	python3 scripts/check_flat.py --pending signoff/pending --copies $(TILES) upb_top \
 	  $(FLAT_DIR)/upb_top_slow.log $(FLAT_DIR)/upb_top_fast.log
+
+# HOLD BUFFERS BY CLASS
+# Each hold buffer of a stage of the top, by the class of its worst hold path, in each mode and
+# corner, with that path's slack with and without the hold buffers.
+HOLD_STAGE ?= 6_final
+HOLD_DIR = build/hold/$(HOLD_STAGE)
+HOLD_PARASITICS = $(if $(filter 6_final,$(HOLD_STAGE)),$(upb_top_RESULTS)/6_final.spef,$(if \
+	$(filter 5_%,$(HOLD_STAGE)),global_routing,placement))
+
+hold-classes: $(upb_top_RESULTS)/$(HOLD_STAGE).odb flow/scripts/hold_classes.tcl scripts/hold_classes.py $(SRAM_LIBS) \
+		$(TILE_SLOW_LIB) $(TILE_FAST_LIB) constraints/upb_top.flow.sdc constraints/upb_top.func.sdc \
+		constraints/upb_top.shift.sdc
+	mkdir -p $(HOLD_DIR)
+	for mode in flow func shift; do for corner in slow fast; do \
+	  UPB_CONSTRAINTS=$(CURDIR)/constraints HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_ODB=$< \
+	    HOLD_SDC=constraints/upb_top.$$mode.sdc HOLD_PARASITICS=$(HOLD_PARASITICS) \
+	    HOLD_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/upb_tile_$$corner.lib" HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner \
+	    $(call pnr_script,flow/scripts/hold_classes.tcl) > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { grep -h "HOLD ERROR\|^Error" $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/hold_classes.py $(HOLD_DIR) --csv $(HOLD_DIR)/classes.csv > $(HOLD_DIR)/classes.txt
+	cat $(HOLD_DIR)/classes.txt
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
