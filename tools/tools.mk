@@ -15,7 +15,9 @@ PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr NUM_CORES=$(PNR_THREADS
 
 # Settings of the router's own for one level, on the stock flow's command line beside those above.
 upb_top_PNR_HOOKS := tools/hooks/top_signoff_parts.tcl
-upb_top_PNR_VARS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/$(upb_top_PNR_HOOKS)
+upb_top_ESTIMATES_TCL := tools/hooks/top_estimates.tcl
+upb_top_PNR_VARS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/$(upb_top_PNR_HOOKS) \
+	UPB_ESTIMATES_TCL=$(CURDIR)/$(upb_top_ESTIMATES_TCL)
 
 # $(call pnr_script,SCRIPT)
 pnr_script = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1)
