@@ -113,13 +113,15 @@ HOLD_STAGE ?= 6_final
 HOLD_DIR = build/hold/$(HOLD_STAGE)
 HOLD_PARASITICS = $(if $(filter 6_final,$(HOLD_STAGE)),$(upb_top_RESULTS)/6_final.spef,$(if \
 	$(filter 5_%,$(HOLD_STAGE)),global_routing,placement))
+HOLD_ESTIMATES_TCL ?= $(upb_top_ESTIMATES_TCL)
 
 hold-classes: $(upb_top_RESULTS)/$(HOLD_STAGE).odb flow/scripts/hold_classes.tcl scripts/hold_classes.py $(SRAM_LIBS) \
 		$(TILE_SLOW_LIB) $(TILE_FAST_LIB) constraints/upb_top.flow.sdc constraints/upb_top.func.sdc \
 		constraints/upb_top.shift.sdc
 	mkdir -p $(HOLD_DIR)
 	for mode in flow func shift; do for corner in slow fast; do \
-	  UPB_CONSTRAINTS=$(CURDIR)/constraints HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_ODB=$< \
+	  UPB_CONSTRAINTS=$(CURDIR)/constraints RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    HOLD_ESTIMATES_TCL=$(HOLD_ESTIMATES_TCL) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_ODB=$< \
 	    HOLD_SDC=constraints/upb_top.$$mode.sdc HOLD_PARASITICS=$(HOLD_PARASITICS) \
 	    HOLD_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/upb_tile_$$corner.lib" HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner \
 	    $(call pnr_script,flow/scripts/hold_classes.tcl) > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \

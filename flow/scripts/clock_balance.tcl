@@ -6,15 +6,16 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# The net behind the root cell, whichever buffer, delay cell or inverter the tree builder chose.
 proc clock_root_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
     }
   }
-  return $net
+  utl::error FLW 917 "No cell of the $port tree stands on its port net."
 }
 
 set core [mean_clock_arrival core_clk slow]

@@ -29,6 +29,8 @@ set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Estimates are made as the flow's own stage made them.
+if {[info exists ::env(HOLD_ESTIMATES_TCL)] && $::env(HOLD_ESTIMATES_TCL) ne ""} { source $::env(HOLD_ESTIMATES_TCL) }
 switch $::env(HOLD_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }

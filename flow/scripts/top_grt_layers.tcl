@@ -8,3 +8,7 @@
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
+
+# ESTIMATES
+# The repairs after global routing estimate as the tree's did.
+if {[info exists ::env(UPB_ESTIMATES_TCL)]} { source $::env(UPB_ESTIMATES_TCL) }
