@@ -26,3 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
 }
+
+# ESTIMATES
+# The repairs after global routing estimate as the tree's did.
+if {[info exists ::env(UPB_ESTIMATES_TCL)]} { source $::env(UPB_ESTIMATES_TCL) }
