@@ -141,3 +141,200 @@ make target of an own test.
      - The receiver must discard its partial packet on core_rst_n; after the reset the next
        beat is a header.
      - upb_top_tb:test=resets (reset after the first and after the second beat)
+
+Closure review
+--------------
+
+Both levels had passed a whole sign-off run (tile_route_4, top_route_16) when the hand-off was
+read as a block owner's would be. The findings that changed the plan or the flow are C-1 to
+C-5. C-1 and C-3 changed the architecture, and the changed plan was reviewed by a reviewer who
+had no part in either change and saw only the requirements and the plan. Its findings follow as
+F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - upb_regfile decoded the iterative result's address at every entry beside the multiply,
+       add and load ports, so each of the 24 entries had four write sources against the three
+       write ports of the requirements.
+     - medium
+     - The iterative result takes the load port in a cycle without a load write, with the pair
+       address, a write enable for each half and the data selected at the file's edge.
+     - upb_tile_tb:test=collide and test=adjacent; every earlier tile run, the mutants and
+       node_cycles (237); tile_route_5
+   * - C-2
+     - tile_route_4 placed at -105.4 ps (TNS -505.4 ps) from the sequencer's program counter
+       through its ROM into the microword register, with the padding that global routing
+       needs. The bar is -43 ps.
+     - medium
+     - The microprogram is read one cycle ahead into a prefetch register, and the interlock's
+       pair decode is registered beside the microword. Schedule and ports are unchanged.
+     - make upb_tile-timing, -20.9 ps (tile_place_12); make schedule-check; every tile run
+   * - C-3
+     - The top was 1.22:1 against about 1.3:1, and the floorplan check accepted 1.2 to 1.45.
+     - medium
+     - The outline is derived from the band's track count at the crossbar, with full 12 um
+       channels and a 1.3:1 aspect ratio (doc/plan.rst, Top outline). The check holds 1.25 to
+       1.35, and the old outline fails it.
+     - make flow-check; runs/top_route_17.rst
+   * - C-4
+     - Global routing of the top ended 3 tracks over (top_route_16), and the spot was not
+       traced.
+     - low
+     - Horizontal layers get no capacity in the gcell row on each port edge, where the
+       broadcast buses ran from tile to tile, and the M5 straps end 1 um short of the port
+       edges. The crossbar's lowest rows above tile 2 still end a few tracks over, listed in
+       signoff/pending after four attempts.
+     - make overflow-check; runs/top_route_17.rst
+   * - C-5
+     - Hold buffers were 15.5% of the top's cells (top_route_16), never classified.
+     - medium
+     - The buffers are classified by path class from the routed database (make hold-classes),
+       and the tree's and global route's estimates now follow the extraction rules, so that
+       hold repair no longer pads paths that meet once routed.
+     - make hold-classes; runs/top_hold_1.rst
+   * - F1-R1
+     - Whether the requirements fix the number of write ports.
+     - none
+     - Three write sources per entry match "five read and three write ports" and the plan's
+       gate per write port.
+     - C-1
+   * - F1-R2
+     - A load response and an iterative result in the same cycle: the load wins and the result
+       waits. A second iterative operation must not issue while a result waits.
+     - low
+     - The order of the arithmetic leaves at most one iterative result outstanding per tile.
+       No assertion states the rule yet (open).
+     - upb_tile_tb:test=collide
+   * - F1-R3
+     - An iterative result waiting behind a burst of load responses stalls the sequencer once a
+       word needs it, and "loads are the only variable latency" no longer holds in words.
+     - medium
+     - The wait existed before the change, since the iterative result already gave way to a
+       load write. node_cycles is measured with the congested and delayed runs. The sentence in
+       the plan is corrected. No bound per operation is stated (open).
+     - upb_tile_tb:test=collide, test=congested, test=delays
+   * - F1-R4
+     - A pending bit cleared on the iterative unit's done rather than on its write would let a
+       read see the old entry in the collision case.
+     - medium
+     - The bench checks every result against the model in the collision runs. The rule (set
+       at issue, cleared by the actual write) is not stated in the plan or asserted (open).
+     - upb_tile_tb:test=collide
+   * - F1-R5
+     - Pending bits per pair stall reads of the other half of an iterative destination.
+     - low
+     - A cost in cycles only, counted in node_cycles. Not changed.
+     - upb_tile_tb:test=workload
+   * - F1-R6
+     - If the file's gates sat below the datapath's root gate, a stall on a pending pair would
+       stop the clock that writes it.
+     - medium
+     - The entries' gates take the free-running clock in upb_regfile, and every stalled run
+       completes. The plan does not name that branch for the shared port (open).
+     - upb_tile_tb:test=delays, test=congested
+   * - F1-R7
+     - The shared port's select adds to the cycle-6 write path.
+     - low
+     - Timed in the tile's layout, which meets setup at sign-off.
+     - tile_route_5 sign-off
+   * - F1-R8
+     - Loads and iterative results in consecutive cycles, to two halves of one pair, to the
+       same entry.
+     - none
+     - Each entry selects among its own three sources, and reservation keeps the cases apart.
+     - upb_tile_tb:test=adjacent
+   * - F1-R9
+     - The prefetch register and the decode under a stall.
+     - none
+     - They freeze with the microword register.
+     - every stalled tile run
+   * - F1-R10
+     - Entry and branches with the program counter a word ahead.
+     - low
+     - The program counter rests at 1 between nodes and word 0 comes from a copy of the ROM at
+       a fixed address. The ROM's address is the node's kind and the program counter, with no
+       branch. A port trace of all runs was the same
+       cycle for cycle (run outside the bench, not committed).
+     - make schedule-check; every tile run
+   * - F1-R11
+     - The change comes after the RTL freeze.
+     - medium
+     - Recorded in runs/freeze.rst with its reasons, and the tile was laid out again
+       (tile_route_5), whose size the top outline now takes.
+     - runs/freeze.rst
+   * - F3-R1
+     - The band is 124.20 um once the height is rounded to row pairs.
+     - low
+     - The plan gives the rounded figures of the final layout.
+     - make flow-check
+   * - F3-R2
+     - The width figures did not add up for a tile of 42.6 um.
+     - medium
+     - The figures are recomputed from the tile's abstract of tile_route_5 and the site grid.
+     - FLW-0911 line of the floorplan log
+   * - F3-R3
+     - A channel of 12 um is 222.2 sites and could snap wider.
+     - low
+     - Open: the floorplan check does not measure each channel.
+     - not covered
+   * - F3-R4
+     - The 75% of the logic rows is set as much by the area goal as by the track count.
+     - medium
+     - Agreed. The routed top at this outline still ends a few tracks over in the band's
+       lowest rows, which is listed in signoff/pending.
+     - make overflow-check
+   * - F3-R5
+     - Demand split 4:3 between the rows below and above the macro row puts the lower rows at
+       86% at the cut.
+     - medium
+     - Open: the macro row stays centred. The overflow stays in the lower rows above tile 2.
+     - make overflow-check
+   * - F3-R6
+     - M6 counted without its straps, the port-edge gcell rows, and the macro row's free M6.
+     - medium
+     - The derivation's terms move the band by several microns either way. Open.
+     - not covered
+   * - F3-R7
+     - The moved tile's port edge against the node store row, and the keep-out's layers.
+     - medium
+     - The node store row ends west of the moved tile, and the keep-out is obstructed on M1 to
+       M9 (flow/scripts/top_macros.tcl).
+     - make flow-check (keep-out)
+   * - F3-R8
+     - Pin sides on the new outline.
+     - none
+     - As required.
+     - make flow-check
+   * - F3-R9
+     - What counts as a channel.
+     - low
+     - A channel is the gap between neighbouring tiles of one row.
+     - make flow-check
+   * - F3-R10
+     - The west strip is what the aspect ratio leaves, and a column holds two macros' pins.
+     - low
+     - Agreed. Its minimum comes from its macros, and the rest is margin.
+     - not covered
+   * - F3-R11
+     - How far the tile can grow within the area goal.
+     - low
+     - About two row pairs of height at 1.3:1.
+     - die_area_um2 goal at sign-off
+   * - F3-R12
+     - Where the area goal comes from.
+     - medium
+     - die_area_um2 is a goal of the specification's locked limits at both levels.
+     - sign-off goals
+   * - F3-R13
+     - The dispatcher in the west strip is more than 250 um from the east tiles' ports.
+     - low
+     - Met at sign-off with the port registers' placement. Not changed.
+     - sign-off slack

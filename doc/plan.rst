@@ -146,9 +146,9 @@ with no logic in front of it, the program counter runs one word ahead of the mic
 register, and the pairs that the next word reads are decoded a cycle early and registered. The
 schedule and every tile port stay the same cycle for cycle.
 
-Loads are the only variable latency. The sequencer keeps a pending bit for every pair that
-waits for a load or an iterative result, and stalls the whole datapath when an operation
-needs one. Every destination is reserved from issue to its last read, so a stall can never
+Loads are the only variable latency, and an iterative result waits behind any load write.
+The sequencer keeps a pending bit for every pair that waits for a load or an iterative
+result, and stalls the whole datapath when an operation needs one. Every destination is reserved from issue to its last read, so a stall can never
 expose an old or a new value too early.
 
 Seven-cycle read
