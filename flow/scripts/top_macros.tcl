@@ -86,10 +86,13 @@ namespace eval geometry {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "upb_tile"} continue
     set box [$inst getBBox]
+    # Only the port edge keeps the ring. Along the die's south edge the top ran M6 through the
+    # ring of tiles 0 and 1 and broke V6 spacing there (top_route_24).
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] eq "R0"} { set y1 [expr {$y1 - $margin}] } else { set y0 [expr {$y0 + $margin}] }
     foreach layer {M1 M2 M3 M4 M6} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
-        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
     }
     # The ports face the band: north at R0, south in the flipped row.
     set y0 [$box yMin]
