@@ -108,20 +108,22 @@ flat-timing: $(upb_top_RESULTS)/6_final.odb $(upb_tile_RESULTS)/6_final.odb flow
 
 # HOLD BUFFERS BY CLASS
 # Each hold buffer of a stage of the top, by the class of its worst hold path, in each mode and
-# corner, with that path's slack with and without the hold buffers.
+# corner, with that path's slack with and without the hold buffers. The target reads the stage as
+# it stands and never builds it, so that a look at an earlier stage does not start the flow again.
 HOLD_STAGE ?= 6_final
 HOLD_DIR = build/hold/$(HOLD_STAGE)
 HOLD_PARASITICS = $(if $(filter 6_final,$(HOLD_STAGE)),$(upb_top_RESULTS)/6_final.spef,$(if \
 	$(filter 5_%,$(HOLD_STAGE)),global_routing,placement))
 HOLD_ESTIMATES_TCL ?= $(upb_top_ESTIMATES_TCL)
 
-hold-classes: $(upb_top_RESULTS)/$(HOLD_STAGE).odb flow/scripts/hold_classes.tcl scripts/hold_classes.py $(SRAM_LIBS) \
+hold-classes: flow/scripts/hold_classes.tcl scripts/hold_classes.py $(SRAM_LIBS) \
 		$(TILE_SLOW_LIB) $(TILE_FAST_LIB) constraints/upb_top.flow.sdc constraints/upb_top.func.sdc \
 		constraints/upb_top.shift.sdc
 	mkdir -p $(HOLD_DIR)
 	for mode in flow func shift; do for corner in slow fast; do \
 	  UPB_CONSTRAINTS=$(CURDIR)/constraints RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	    HOLD_ESTIMATES_TCL=$(HOLD_ESTIMATES_TCL) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_ODB=$< \
+	    HOLD_ESTIMATES_TCL=$(HOLD_ESTIMATES_TCL) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_ODB=$(upb_top_RESULTS)/$(HOLD_STAGE).odb \
 	    HOLD_SDC=constraints/upb_top.$$mode.sdc HOLD_PARASITICS=$(HOLD_PARASITICS) \
 	    HOLD_MACRO_LIBS="$(SRAM_LIBS) $(TILE_VIEWS)/upb_tile_$$corner.lib" HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner \
 	    $(call pnr_script,flow/scripts/hold_classes.tcl) > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
