@@ -58,24 +58,32 @@ if {$sram_clocks eq "detach"} {
   utl::info FLW 911 "[dict size $::sram_clock_ports] SRAM clock pins taken off their clock nets."
 } else {
   # UNGATED TREE
-  # Every net that a clock port reaches through buffers and inverters alone, with its pins' places.
-  # The nearest pin decides, so a trunk stands in where only gated leaves are near.
+  # Every net that a clock port reaches through buffers and inverters alone and that clocks
+  # registers itself, with its pins' places. A trunk that only passes by is no candidate: with the
+  # tree built on the extraction rules' estimates, node store macro 2 hung on a net of the tree's
+  # second level and was clocked about 300 ps before its registers at SS (top_hold_4).
   set nets {}
   foreach port [lsort -unique [dict values $::sram_clock_ports]] {
     set queue [list [[$block findBTerm $port] getNet]]
+    set seen {}
     while {[llength $queue]} {
       set queue [lassign $queue net]
-      if {[dict exists $nets [$net getName]]} continue
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
       set places {}
+      set leaf 0
       foreach pin [$net getITerms] {
         lappend places [pin_place $pin]
         set inst [$pin getInst]
-        if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} { lappend queue $out }
+        } elseif {[$pin isInputSignal] && [regexp {^(SDF|DFF)} $master]} {
+          set leaf 1
         }
       }
-      dict set nets [$net getName] [list $net $port $places]
+      if {$leaf} { dict set nets [$net getName] [list $net $port $places] }
     }
   }
 

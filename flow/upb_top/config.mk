@@ -60,8 +60,11 @@ export SCAN_EXCLUDE = *reset_sync/u_sync/*
 # Sign-off allows 60 ps at the clock pins at the typical corner. With a tree built for 60 ps a
 # register reached 64.5 ps there, on a leaf that also clocked an SRAM (top_route_5).
 export CTS_ARGS = -max_skew 30 -max_sink_slew 50
-# Every SRAM takes its clock through a buffer of its own beside its pin.
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+# Every SRAM takes its clock through a buffer of its own beside its pin. The pin takes 25 fF, and
+# behind a BUFx4 the SRAMs were clocked 34 to 51 ps after the registers that drive them at SS
+# (top_route_16), which cost 3,126 hold buffers on their inputs. Behind a BUFx16f they were 11 to
+# 24 ps after them at SS and 5 to 16 ps at FF (top_hold_5).
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(UPB_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(UPB_SCRIPTS)/top_post_cts.tcl
