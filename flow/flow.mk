@@ -44,6 +44,10 @@ TILE_LEF := $(TILE_VIEWS)/upb_tile.lef
 TILE_SLOW_LIB := $(TILE_VIEWS)/upb_tile_slow.lib
 TILE_FAST_LIB := $(TILE_VIEWS)/upb_tile_fast.lib
 TILE_TYPICAL_LIB := $(TILE_VIEWS)/upb_tile_typical.lib
+TILE_CLOCKS := $(TILE_VIEWS)/upb_tile_slow.clock $(TILE_VIEWS)/upb_tile_fast.clock $(TILE_VIEWS)/upb_tile_typical.clock
+
+# The top's tree is balanced against the tiles' mean clock arrival.
+upb_top_CTS += $(TILE_VIEWS)/upb_tile_slow.clock $(TILE_VIEWS)/upb_tile_fast.clock
 
 # SRAM VIEWS FOR THE LAYOUT
 # The SRAM views do not mark their cells as macros, so the router's timer took an SRAM clock pin
@@ -122,7 +126,7 @@ $(eval $(call level_rules,upb_top,$(TILE_LEF) $(SRAM_LIBS),$(TILE_SLOW_LIB)))
 # The stock flow reads the libraries from its first stage on.
 $(upb_top_RESULTS)/1_synth.odb: $(SRAM_LIBS)
 
-$(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_RESULTS)/$(VIEWS_STAGE).odb \
+$(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_CLOCKS) $(TILE_LEF) &: $(upb_tile_RESULTS)/$(VIEWS_STAGE).odb \
 		flow/scripts/write_views.tcl constraints/upb_tile.func.sdc flow/scripts/abstract_pins.py
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typical; do \
@@ -132,7 +136,7 @@ $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF) &: $(upb_tile_
 	done
 	python3 flow/scripts/abstract_pins.py $(TILE_VIEWS)/upb_tile.raw.lef $(TILE_LEF)
 
-upb_tile-views: $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_LEF)
+upb_tile-views: $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TILE_CLOCKS) $(TILE_LEF)
 .PHONY: upb_tile-views
 
 # FLOORPLAN CHECK

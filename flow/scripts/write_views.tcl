@@ -30,6 +30,17 @@ if {$built} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name upb_tile_$corner $::env(VIEWS_DIR)/upb_tile_$corner.lib
+
+# CLOCK ARRIVAL
+# The mean early and late arrival at the tile's registers, which the top's tree balances against
+# its own. The views' clock tree paths give only the earliest and the latest register.
+set pins [all_registers -clock_pins]
+set early [lmap pin $pins { get_property $pin arrival_min_rise }]
+set late [lmap pin $pins { get_property $pin arrival_max_rise }]
+set channel [open $::env(VIEWS_DIR)/upb_tile_$corner.clock w]
+puts $channel [format "%s core_clk %.2f %.2f" $corner [expr {[tcl::mathop::+ {*}$early] / [llength $pins]}] \
+  [expr {[tcl::mathop::+ {*}$late] / [llength $pins]}]]
+close $channel
 if {$corner eq "slow"} {
   # Closed over the whole die, the layers would also cover the edge pins, which the top's router
   # then cannot reach. The real shapes stay, unbloated, within half a micron of the edge, and the

@@ -65,6 +65,8 @@ export CTS_ARGS = -max_skew 30 -max_sink_slew 50
 # (top_route_16), which cost 3,126 hold buffers on their inputs. Behind a BUFx16f they were 11 to
 # 24 ps after them at SS and 5 to 16 ps at FF (top_hold_5).
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+# The tiles' own mean clock arrival, which the top's tree gives their pins (clock_balance.tcl).
+export TILE_CLOCK_FILES = $(UPB_TILE_VIEWS)/upb_tile_slow.clock $(UPB_TILE_VIEWS)/upb_tile_fast.clock
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(UPB_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(UPB_SCRIPTS)/top_post_cts.tcl
