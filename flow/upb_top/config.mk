@@ -29,7 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(UPB_SRAM_LIBS)/fakeram_256x64.lib
 # FLOORPLAN
 # Sizes derived in the plan (Floorplan). MACRO_CHANNEL is the narrowest pin channel allowed.
 export TOP_ASPECT = 1.3
-export TILE_CHANNEL = 12
+# Channels are a whole number of sites, so that the tiles land on the site grid without a
+# channel growing past 12 um: at 12.0 um they came out 11.95 to 12.10 um (top_route_25).
+export TILE_CHANNEL = 11.88
 export MACRO_CHANNEL = 10
 export BAND_HEIGHT = 124
 export KEEP_OUT = 40
