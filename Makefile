@@ -26,11 +26,17 @@ function:
 	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_top
 
 # SIGN-OFF
-# Every level from the checkout to its GDS, the whole sign-off of each, one at a time, and the
-# own checks. Sign-off's verdict is its last line; a FAIL stops the target.
+# Every level from the checkout to its GDS, the whole sign-off of both levels side by side, and
+# the own checks. Sign-off's verdict is its last line; a FAIL at either level stops the target.
+# Each run writes its figures to runs/signoff.csv, which a release run compares with.
+SIGNOFF_RECORD ?= --record
 signoff: layouts
-	$(SIGNOFF) run signoff/upb_tile.toml --out build/signoff/upb_tile
-	$(SIGNOFF) run signoff/upb_top.toml -j 4 --out build/signoff/upb_top
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/upb_tile.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/upb_tile \
+	  > build/signoff/upb_tile.log 2>&1 & \
+	  tile=$$!; \
+	  $(SIGNOFF) run signoff/upb_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_top; top=$$?; \
+	  wait $$tile; tile=$$?; cat build/signoff/upb_tile.log; test $$tile -eq 0 && test $$top -eq 0
 	$(MAKE) reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check equiv \
 	  flat-timing
 
