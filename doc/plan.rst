@@ -299,22 +299,29 @@ the aspect ratio of 1.3:1.
   80% of that at the cut and ended with overflow, and the upper rows at 60% had none. Sizing the
   rows for 75% gives 3,093 / (0.75 x 50.3) = 82 um of logic rows, and with the 42 um macro row a
   band of 124 um.
-* Port edges. Each tile has 386 signal pins on its 42.6 um port edge, which leave upward on M3,
+* Port edges. Each tile has 386 signal pins on its 42.3 um port edge, which leave upward on M3,
   M5 and M7 (about 50 tracks per micron). That is 18% of the vertical tracks over the edge, so
-  the edges do not bind the band's height. They bind the first gcell row above the edge, which
-  global routing no longer counts for horizontal wires (Routing, below).
-* Height. Two tile rows of 85.32 um and the band give 294.84 um, on the grid of row pairs.
-* Width. At 1.3:1 the die is 383.35 um wide. Six tiles and five full channels of 12 um take
-  315.3 um, and the west strip gets the remaining 68.0 um. Its two 256x128 columns of 16.7 um
-  leave pin channels of 17.3 um. By track count a column's 269 pins need about 8 um, so the
-  flow stops below 10 um (MACRO_CHANNEL), and the strip's logic (about 3,600 um2 in top_route_16)
-  fills 28% of the area between and beside the macros.
-* Area. The die is 113,027 um2, within the goal of 115,000 um2, and the margin of 1.7% allows a
-  tile that grows by a few sites in each direction.
+  the edges do not bind the band's height. They bind the gcell row on the edge, which global
+  routing does not count for horizontal wires (Top layout, below).
+* Height. Two tile rows of 84.78 um (tile_route_5) and the band give 293.56 um, rounded up to
+  293.76 um on the grid of row pairs, so the band is 124.2 um.
+* Width. At 1.3:1 the die is 381.89 um wide, on the site grid. Six tiles and five channels of
+  11.88 um (220 sites, the most under 12 um) take 313.42 um, and the west strip gets the
+  remaining 68.47 um. Its two 256x128 columns of 16.72 um leave pin channels of 17.52 um. A
+  column's two macros (one in each corner) bring 538 pins, whose nets run north and south in
+  the same channel, and at 50 vertical tracks per micron and 60% use they need about 18 um. The
+  flow stops below 10 um (MACRO_CHANNEL). The strip's logic (about 3,800 um2) fills less than
+  a third of the area between and beside the macros.
+* Area. The die is 112,183 um2, within the goal of 115,000 um2. A tile two row pairs taller
+  would still fit, three would not.
 
-M1 to M6 are blocked over the
-tiles except for a ring of 0.5 um along their edges, where the tiles' abstracts keep their real
-shapes so that the edge pins can be reached. On M5 that ring is only 0.12 um deep and only along
+Top layout
+~~~~~~~~~~
+
+M1 to M6 are blocked over the tiles except for a ring of 0.5 um along the port edge, where
+the tiles' abstracts keep their real shapes so that the pins can be reached. The other three
+edges carry no pins and are blocked to the tile's boundary, since the top ran M6 through that
+ring along the die's south edge and broke V6 spacing there (top_route_24). On M5 that ring is only 0.12 um deep and only along
 the port edge: it holds the pins (0.084 um) and the end-of-line keep-out at their ends, and the
 router can no longer run M5 inside a tile to reach a pin from below. M4 is closed along the
 port edge and 0.1 um beyond it, because the abstract shows no cuts and the top's V4 landed
@@ -333,6 +340,14 @@ band, 4 in top_route_10 with M5 closed over the tiles, and 3 in top_route_16, tw
 tile 2, against 5,772 in top_route_3 (runs/top_route_5.rst, runs/top_route_10.rst,
 runs/top_route_13.rst). Soft blockages over the mouths of all channels
 cost 85 ps of setup at global route and were dropped.
+
+The gcell row on each port edge lies mostly over the tile, and global routing gives it no
+horizontal capacity, so that the broadcast buses (dsp_node, csr_inv_theta, csr_root_size),
+which join the same pin of neighbouring tiles, start one gcell into the band. The band's M5
+straps end 1 um short of every port edge, since below the moved tile they reached its edge and
+left a pin with no clean access. At the 1.3:1 outline the route still ends a few tracks over in
+the band's lowest rows above tile 2, where the crossbar's cells gather (runs/top_route_17.rst).
+
 
 Routing tracks over the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
