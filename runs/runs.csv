@@ -54,3 +54,7 @@ top_route_21,worktree,upb_top,place,,,,,,,
 top_route_22,worktree,upb_top,route,29.1,0.0,10.1,1 track,1,,
 top_route_23,f711b10,upb_top,route,34.4,0.0,10.3,4 tracks,0,,
 tile_place_12,713e19c,upb_tile,place,-20.9,-31.1,1.7,,,2391.8,15725
+tile_route_5,59bc809,upb_tile,route,11.7,0.0,11.1,6 tracks,0,2529.5,
+top_route_24,36718f1,upb_top,route,19.0,0.0,11.4,3 tracks,1,,
+top_route_25,4e43aee,upb_top,route,12.8,0.0,14.8,2 tracks,0,,
+top_route_26,22ca958,upb_top,route,42.6,0.0,14.9,0 tracks,0,12225.4,
