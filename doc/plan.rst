@@ -69,17 +69,25 @@ Clocking
   paths between the register view and the core copy are ordinary synchronous paths. A core
   path into a cfg_clk flop has one core period, and a cfg path into a core flop has one core
   period as well.
-* Tiles see core_clk only. The top's tree is balanced against the tiles' insertion delay: the
-  tiles' clock pins get the clock about 300 ps before the top's registers (about 620 ps at the
-  slow corner), which is what the tiles' own trees take.
+* Tiles see core_clk only. The tree builder gives a tile's clock pin the clock early by the
+  tile's latest register, but the tiles register their ports on the free-running branch and
+  count their port budgets from the mean arrival at their registers. A chain of buffers before
+  each tile's pin therefore brings that mean, which the tile's views carry, to the mean at the
+  top's registers, late at the slow corner and early at the fast one. In top_hold_6 the pins get
+  the clock about 180 ps before the top's registers at the slow corner (about 475 ps), and the
+  tiles' registers came within 16 ps of the top's at both corners after the tree
+  (runs/top_hold_1.rst).
 * The SRAMs' clock pins are taken off before the tree is built, so that they are clocked with
   the registers that drive and capture them rather than on a tree of their own. Afterwards each
-  SRAM takes the place of a leaf buffer: a buffer of its own beside the pin hangs on the net
-  that feeds the nearest ungated leaf. Hung on a leaf directly, an SRAM slowed that leaf's
-  registers' clock edges past sign-off's 60 ps (run top_route_5).
+  SRAM takes the place of a leaf buffer: a buffer of its own (BUFx16f, for the macro's 25 fF
+  clock pin) beside the pin hangs on the net that feeds the nearest ungated leaf, and never on
+  a trunk that only passes by. Hung on a leaf directly, an SRAM slowed that leaf's registers'
+  clock edges past sign-off's 60 ps (run top_route_5).
 * The cfg_clk tree, with under 200 registers, is short. Buffers at its root delay it until its
-  mean arrival at the slow corner is within 20 ps of core_clk's, because the two clocks are
-  timed together and a gap would cost hold buffers on every path between them.
+  mean arrival comes as near core_clk's as it can at both corners, because the two clocks are
+  timed together and a gap would cost hold buffers on every path between them. RVT and SLVT
+  buffers are mixed to follow the core tree from one corner to the other (in top_hold_6 within
+  14 ps at both).
 * Each tile has one clock gate at its datapath root, open from dispatch to the accepted
   retire and during reset, and closed in any cycle in which the sequencer stalls, so that a
   stall freezes issue and both pipes together. The port registers, the load/store unit and
@@ -398,7 +406,9 @@ Test
 Full scan with ASAP7 scan flops. Each tile has two chains. The top has eight: chains 0 to 5
 each pass through the two chains of two neighbouring tiles in floorplan order, chain 6 holds
 the top's core_clk flops and chain 7 its cfg_clk flops, so that no chain crosses clocks.
-Chains are stitched by location after global placement.
+Chains are stitched by location after global placement, and the top's own chains again by
+clock leaf once the tree stands, so that a hop crosses from one leaf to another only where its
+chain leaves the leaf (356 such hops of 15,040 in top_hold_6, against 5,731 in top_route_16).
 
 In functional mode scan_en is held at 0, and the top's constraints bound the paths from the
 scan inputs and to the scan outputs by two core periods instead of timing them against the

@@ -58,3 +58,9 @@ tile_route_5,59bc809,upb_tile,route,11.7,0.0,11.1,6 tracks,0,2529.5,
 top_route_24,36718f1,upb_top,route,19.0,0.0,11.4,3 tracks,1,,
 top_route_25,4e43aee,upb_top,route,12.8,0.0,14.8,2 tracks,0,,
 top_route_26,22ca958,upb_top,route,42.6,0.0,14.9,0 tracks,0,12225.4,
+top_hold_1,02e6d29,upb_top,route,14.8,0.0,10.8,7 tracks,0,12677.0,86849
+top_hold_2,worktree,upb_top,route,13.6,0.0,10.7,2 tracks,0,12457.2,84594
+top_hold_3,worktree,upb_top,route,11.0,0.0,11.3,4 tracks,0,12279.0,82575
+top_hold_4,worktree,upb_top,route,14.1,0.0,11.7,2 tracks,1,,
+top_hold_5,worktree,upb_top,route,37.1,0.0,10.5,3 tracks,0,12191.4,81563
+top_hold_6,949d69f,upb_top,route,44.0,0.0,10.0,1 track,0,12184.5,80700
