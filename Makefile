@@ -26,17 +26,14 @@ function:
 	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_top
 
 # SIGN-OFF
-# Every level from the checkout to its GDS, the whole sign-off of both levels side by side, and
-# the own checks. Sign-off's verdict is its last line; a FAIL at either level stops the target.
+# Every level from the checkout to its GDS, the whole sign-off of each, the tile first, and the
+# own checks. The top's levels check needs the tile's own run of the same GDS, so the two runs
+# go one after the other (side by side, levels failed in the release run of 0d55b69).
 # Each run writes its figures to runs/signoff.csv, which a release run compares with.
 SIGNOFF_RECORD ?= --record
 signoff: layouts
-	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/upb_tile.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/upb_tile \
-	  > build/signoff/upb_tile.log 2>&1 & \
-	  tile=$$!; \
-	  $(SIGNOFF) run signoff/upb_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_top; top=$$?; \
-	  wait $$tile; tile=$$?; cat build/signoff/upb_tile.log; test $$tile -eq 0 && test $$top -eq 0
+	$(SIGNOFF) run signoff/upb_tile.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_tile
+	$(SIGNOFF) run signoff/upb_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_top
 	$(MAKE) reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check equiv \
 	  flat-timing
 

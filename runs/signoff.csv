@@ -1,31 +1,31 @@
 name,figure,value
 upb_tile,bench_node_cycles,237
-upb_tile,cell_area_um2,2557.9
-upb_tile,core_area_um2,3630.54
-upb_tile,die_area_um2,3630.54
+upb_tile,cell_area_um2,2529.47
+upb_tile,core_area_um2,3589.25
+upb_tile,die_area_um2,3589.25
 upb_tile,excepted_endpoints,0
 upb_tile,exceptions,2
-upb_tile,hold_slack_ns,0.009793
+upb_tile,hold_slack_ns,0.011111
 upb_tile,period_ns,0.851
-upb_tile,power_mw,6.89265
-upb_tile,setup_slack_ns,0.029443
-upb_tile,synth_cells,15146
-upb_tile,timed_endpoints,10226
-upb_tile,wire_length_um,121130
+upb_tile,power_mw,6.95441
+upb_tile,setup_slack_ns,0.011727
+upb_tile,synth_cells,14549
+upb_tile,timed_endpoints,10550
+upb_tile,wire_length_um,127737
 upb_top,bench_leaf_latency_cycles,248
 upb_top,bench_node_interval_cycles,19
 upb_top,bench_tiles,12
-upb_top,cell_area_um2,13042.5
-upb_top,core_area_um2,78726.8
-upb_top,die_area_um2,110316
+upb_top,cell_area_um2,12225.4
+upb_top,core_area_um2,79291.4
+upb_top,die_area_um2,112183
 upb_top,excepted_endpoints,28
 upb_top,exceptions,9
-upb_top,hold_slack_ns,0.007933
+upb_top,hold_slack_ns,-0.007198
 upb_top,max_delays_ns,2.553
 upb_top,node_interval_x_tiles,228
 upb_top,period_ns,0.851
-upb_top,power_mw,216.332
-upb_top,setup_slack_ns,0.007291
-upb_top,synth_cells,64716
+upb_top,power_mw,133.253
+upb_top,setup_slack_ns,0.040919
+upb_top,synth_cells,63782
 upb_top,timed_endpoints,69526
-upb_top,wire_length_um,1.24541e+06
+upb_top,wire_length_um,1.2705e+06

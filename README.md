@@ -10,13 +10,24 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: both levels are signed off.**
-Both levels go from RTL to a merged GDS in the flow. The tile passes the whole sign-off run
-(SIGNOFF PASS, 27 checks, layout tile_route_4 with the RTL of commit 2fd992e), and so does
-the top (SIGNOFF PASS, 29 checks, layout top_route_16, runs/signoff/upb_top.txt). The
-RTL is frozen at commit 02c2df4; commits 956e772 and 2fd992e changed only the tile's
-assertions and left both netlists byte for byte the same. Figures below come from runs
-tile_route_4 and top_route_16 (the flow of commit 8a1082e) unless a row names another run.
+**Status: release 1.0 (commit 0d55b69). The tile is signed off; the top is not.**
+A clean clone of 0d55b69 ran `make signoff` (runs/release_1.rst). The tile passes (SIGNOFF PASS,
+27 checks, layout tile_route_5, setup +11.7 ps, hold +11.1 ps, IR drop VDD 0.54% and VSS 0.41%
+against 0.6%). The top fails two checks (28 passed, layout top_route_26): hold in shift mode at
+SS is 7.2 ps short on axil_wdata[26] into the register block, and levels failed because the two
+runs went side by side (now sequential again). Its setup is +40.9 ps, IR drop VDD 1.32% and VSS
+1.62% against 2.4%, power 133.3 mW. The rows of the table below that name top_route_16 or
+tile_route_4 are from the previous layouts and were not brought to these runs.
+
+Since the previous layouts: each register-file entry has three write sources, the sequencer reads
+its microprogram a cycle ahead (tile placement -39.5 ps against -105.4 ps), the top is 381.9 x
+293.8 um (1.30:1, 112,183 um2) with 11.88 um channels (doc/plan.rst, Top outline), the top's
+global routing ends with no overflow (top_route_26), its hold buffers take 4.0% of its cell
+area against 15.5% of its cells (runs/top_hold_1.rst), and the hand-off views are built by
+`make handoff` and committed in views/ (doc/integration.rst, whose tables still show
+top_route_16). Open: the top's shift-mode hold miss, the tile's global routing (6 tracks over in
+the register file, tile_route_5), the surviving mutants (not worked), the independent review's
+open rows (doc/design_review.rst), and the release bars (`signoff run --release` not run).
 
 ## Targets and results
 
