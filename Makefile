@@ -21,9 +21,10 @@ test: function unit-tests schedule-check reset-check layouts flow-check early fl
 layouts: upb_tile-final upb_tile-views upb_top-final
 
 # FUNCTION
-function:
-	$(SIGNOFF) run signoff/upb_tile.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_tile
-	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/upb_top
+# The die_area_um2 goal is measured by the placement check on the routed layout.
+function: layouts
+	$(SIGNOFF) run signoff/upb_tile.toml --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_OUT)/upb_tile
+	$(SIGNOFF) run signoff/upb_top.toml --only lock,design,bench,coverage,mutants,placement,goals --out $(CI_OUT)/upb_top
 
 # SIGN-OFF
 # Every level from the checkout to its GDS, the whole sign-off of each, the tile first, and the
