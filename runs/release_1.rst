@@ -40,6 +40,12 @@ whole sign-off side by side.
   10 ps more minimum input delay on the AXI4-Lite inputs in the layout SDC, was started
   (top_route_27) and stopped unfinished for lack of time, so it is not in the release.
 
-Not run: the own checks (make stops after a failing sign-off), ``signoff run --release`` at
+The own checks were then run on the same build with make -k (reset-check, flow-check, early,
+flow-slack, overflow-check, scan-check, target-check, bumps-check, flat-timing). All passed,
+the tile's global-route overflow as its listed miss (6 tracks), with the tile's hold buffers at
+3.60% of its cell area and the top's SLVT share at 4.88%. make equiv was not run; sign-off's
+equiv check passed at both levels.
+
+Not run: ``signoff run --release`` at
 either level, make handoff's integration tables on this layout, and the four further drc draws
 (two were started on top_route_26 and stopped unfinished).

@@ -15,7 +15,7 @@ A clean clone of 0d55b69 ran `make signoff` (runs/release_1.rst). The tile passe
 27 checks, layout tile_route_5, setup +11.7 ps, hold +11.1 ps, IR drop VDD 0.54% and VSS 0.41%
 against 0.6%). The top fails two checks (28 passed, layout top_route_26): hold in shift mode at
 SS is 7.2 ps short on axil_wdata[26] into the register block, and levels failed because the two
-runs went side by side (now sequential again). Its setup is +40.9 ps, IR drop VDD 1.32% and VSS
+runs went side by side (now sequential again). The own checks pass on these layouts, make equiv aside (not run). Its setup is +40.9 ps, IR drop VDD 1.32% and VSS
 1.62% against 2.4%, power 133.3 mW. The rows of the table below that name top_route_16 or
 tile_route_4 are from the previous layouts and were not brought to these runs.
 
