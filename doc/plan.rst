@@ -197,6 +197,40 @@ register, and every long wire has a whole cycle.
      - readable
      -
 
+Tile, as built
+~~~~~~~~~~~~~~
+
+The figures below are from the routed tile of the release run (tile_route_5), as the target
+check (``make target-check``) reads them from its DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+     - limit
+   * - register-file region
+     - one fence, (7.99, 16.20) to (37.31, 68.04) um, 29.32 x 51.84 um
+     -
+   * - register-file cells
+     - 4,853 cells, 914.7 um2, 60.2% of the fence
+     -
+   * - other units' logic in the fence
+     - 0.92% of its area, no register-file cell outside it
+     - 2%
+   * - longest read net
+     - 25.07 um routed (u_regfile/_00685_), none of 2,704 read nets over the limit
+     - 35 um
+   * - multiply pipe, add pipe
+     - west and east of the fence, abutting it (gap 0.00 um)
+     - 0.54 um
+   * - hold buffers
+     - 3.60% of cell area (1,120 cells, 91.0 of 2,529.5 um2)
+     - 7%
+   * - SLVT cells
+     - 7.93% (1,363 of 17,181)
+     - 35%
+
 Port budgets
 ------------
 
