@@ -26,11 +26,3 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {core_rst_n cfg_
 # the packer four hold buffers and 4.3 ps of setup at sign-off (top_route_15), so they keep
 # the functional constraint.
 set_input_delay {*}$core -min -10 $stream_in
-
-# Shift mode clocks the AXI4-Lite ports with core_clk at no delay, while functional mode clocks
-# them with cfg_clk, and the cfg_clk registers sit later in their tree than core_clk's mean
-# arrival. Timed with cfg_clk alone, the layout left axil_wdata[26] into the register block
-# 7.2 ps short of hold in shift mode at SS (release run of top_route_26). The layout takes the
-# shift mode's hold check on these ports as well, beside the functional one.
-set_input_delay {*}$core -min 0 -add_delay $register_in
-set_output_delay {*}$core -min 0 -add_delay $register_out

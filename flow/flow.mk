@@ -28,7 +28,7 @@ upb_tile_CTS := flow/scripts/post_cts.tcl
 upb_tile_GRT := flow/scripts/tile_grt_layers.tcl
 upb_tile_ROUTE := flow/scripts/route_eco.tcl
 upb_top_GRT := flow/scripts/top_grt_layers.tcl $(upb_top_ESTIMATES_TCL)
-upb_top_ROUTE := flow/scripts/route_eco.tcl
+upb_top_ROUTE := flow/scripts/route_eco.tcl constraints/upb_top.eco.sdc
 upb_top_CTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/sram_clocks.tcl \
 	flow/scripts/clock_balance.tcl flow/scripts/scan_leaves.tcl \
 	flow/scripts/post_cts.tcl $(upb_top_ESTIMATES_TCL)

@@ -7,6 +7,11 @@
 if {[info exists ::env(ECO_MAX_SLEW)]} {
   set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
+# A level can add checks that only the routed design's repair takes.
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
+}
+
 # Sign-off read setup 5.7 ps below this extraction on the top's port paths, so a level can ask
 # for a setup margin.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]

@@ -85,6 +85,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export PRE_GLOBAL_ROUTE_TCL = $(UPB_SCRIPTS)/top_grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(UPB_SCRIPTS)/route_eco.tcl
 export ECO_HOLD_MARGIN = 10
+export ECO_SDC = $(UPB_CONSTRAINTS)/upb_top.eco.sdc
 # Sign-off read rs_tready's path 4.3 ps short where this extraction had +1.4 ps (top_route_15).
 export ECO_SETUP_MARGIN = 10
 # Sign-off read 345 ps on a BUFx2's long wire to an SRAM input, over Liberty's 320 ps, where the
