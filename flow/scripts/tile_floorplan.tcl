@@ -108,8 +108,67 @@ utl::info FLW 908 "$joined top-level cells joined the fences of the units they s
 # 45 um. The columns stand ten sites apart: five left the global router short of horizontal tracks
 # along the block.
 set rows [expr {($y1 - $y0) / [$site getHeight]}]
-set pitch [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] + 10 * [$site getWidth]}]
-set block_x0 [expr {($x0 + $x1 - 4 * $pitch) / 2}]
+set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
+set pitch [expr {$flop_width + 10 * [$site getWidth]}]
+
+# WRITE SIDE
+# The read multiplexers of all five ports stand east of the columns and the write logic west of
+# them. The strip west of the columns is sized for the write logic alone at the placer's density.
+# With more room there, read multiplexer leaves moved in while their roots stayed east, and their
+# nets crossed the first column where its flops close M2 (tile_grt_1).
+set read_cone [dict create]
+set pending {}
+foreach inst $members {
+  if {[regexp {^u_regfile/(mul_a|mul_b|add_a|add_b|read_data)\[} [string map {\\ {}} [$inst getName]]]} {
+    lappend pending [$inst findITerm D]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach driver_term [$net getITerms] {
+    set driver [$driver_term getInst]
+    if {![$driver_term isOutputSignal] || [dict exists $read_cone $driver]} continue
+    if {[$driver getRegion] ne [dict get $regions u_regfile] || [[$driver getMaster] isSequential]} continue
+    dict set read_cone $driver 1
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { lappend pending $input }
+    }
+  }
+}
+
+set write_area 0
+foreach inst [[dict get $regions u_regfile] getRegionInsts] {
+  if {[dict exists $read_cone $inst]} continue
+  if {[regexp {^u_regfile/(entry|add_a|add_b|read_data)\[} [string map {\\ {}} [$inst getName]]]} continue
+  set master [$inst getMaster]
+  set write_area [expr {$write_area + [$master getWidth] * [$master getHeight]}]
+}
+set write_width [expr {round($write_area / $::env(PLACE_DENSITY) / ($y1 - $y0))}]
+
+# STRAP CHANNEL
+# An M5 strap pair takes M4 tracks with its via stacks, and over an entry column the flops
+# already close M2, so a column under a pair ran over in global routing. The second and third
+# columns therefore stand apart by a pair and a clearance on each side, and the power grid puts a
+# pair in that channel. At the strap pitch the neighbouring pairs then also clear the outer
+# columns by more than the clearance.
+set strap_width [expr {round($::env(M5_STRAP_WIDTH) * $dbu)}]
+set pair_width [expr {2 * $strap_width + round($::env(M5_STRAP_SPACING) * $dbu)}]
+set clearance [expr {round($::env(REGFILE_STRAP_CLEARANCE) * $dbu)}]
+set channel [expr {int(ceil(($pair_width + 2.0 * $clearance) / [$site getWidth])) * [$site getWidth]}]
+set block_width [expr {4 * $flop_width + 2 * ($pitch - $flop_width) + $channel}]
+set block_x0 [expr {min($x0 + $write_width, $x1 - $block_width) / [$site getWidth] * [$site getWidth]}]
+set channel_x0 [expr {$block_x0 + $pitch + $flop_width}]
+set column_x [list $block_x0 [expr {$block_x0 + $pitch}] [expr {$channel_x0 + $channel}] \
+  [expr {$channel_x0 + $channel + $pitch}]]
+
+# The channel is kept free of cells, so that the pair's gcells keep their M2 for the nets that
+# cross it and the write logic finds no room outside its strip.
+odb::dbBlockage_create $block $channel_x0 $y0 [expr {$channel_x0 + $channel}] $y1
+utl::info FLW 909 [format "Entry columns at x = %s um, after %.1f um2 of write logic, with a %.3f um strap channel." \
+  [join [lmap x $column_x {format %.3f [expr {$x / double($dbu)}]}] ", "] \
+  [expr {$write_area / double($dbu * $dbu)}] [expr {$channel / double($dbu)}]]
 
 proc fix {inst x row} {
   upvar site site y0 y0 core core
@@ -127,7 +186,7 @@ foreach inst $members {
     # The file's entries are one packed register, 32 bits an entry.
     set entry [expr {$index / 32}]
     set bit [expr {$index % 32}]
-    fix $inst [expr {$block_x0 + ($entry % 4) * $pitch}] [expr {$bit * $rows / 32 + $entry / 4}]
+    fix $inst [lindex $column_x [expr {$entry % 4}]] [expr {$bit * $rows / 32 + $entry / 4}]
   } elseif {[regexp {^u_regfile/(mul_a|mul_b|add_a|add_b|read_data)\[(\d+)\]} $name -> port bit]} {
     set x [expr {[string match mul_* $port] ? $x0 : $x1 - [[$inst getMaster] getWidth]}]
     set offset [expr {$port eq "read_data" ? 2 : [lsearch {mul_a mul_b add_a add_b} $port] % 2}]

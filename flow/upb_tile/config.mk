@@ -31,6 +31,12 @@ export ITERATIVE_UTILIZATION = 64
 export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_floorplan.tcl
 export PDN_TCL = $(UPB_SCRIPTS)/tile_pdn.tcl
+# The floorplan leaves a channel for one M5 strap pair between the entry columns, a gcell of the
+# global router (0.57 um) clear of the flops on each side.
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 5.4
+export REGFILE_STRAP_CLEARANCE = 0.57
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
