@@ -30,8 +30,22 @@ set channel_center [expr {([lindex $columns 1] + $flop_width + [lindex $columns 
 set pair_width [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING)}]
 set pair_start [expr {fmod($channel_center - $pair_width / 2, $::env(M5_STRAP_PITCH))}]
 set offset [expr {round(($pair_start + $::env(M5_STRAP_WIDTH) / 2) * $dbu) / double($dbu)}]
-utl::info FLW 911 [format "M5 strap pairs from x = %.3f um every %.2f um, one centred at x = %.3f um." \
-  [expr {$offset - $::env(M5_STRAP_WIDTH) / 2}] $::env(M5_STRAP_PITCH) $channel_center]
+
+# Clearance from the columns
+set pair_x0 [expr {$offset - $::env(M5_STRAP_WIDTH) / 2}]
+set nearest inf
+foreach column $columns {
+  set column_x0 [expr {$column / double($dbu)}]
+  set column_x1 [expr {$column_x0 + $flop_width / double($dbu)}]
+  for {set x $pair_x0} {$x < $column_x1 + $::env(M5_STRAP_PITCH)} {set x [expr {$x + $::env(M5_STRAP_PITCH)}]} {
+    set nearest [expr {min($nearest, max($column_x0 - $x - $pair_width, $x - $column_x1))}]
+  }
+}
+if {$nearest < $::env(REGFILE_STRAP_CLEARANCE) - 0.001} {
+  utl::error FLW 912 [format "An M5 strap pair stands %.3f um from an entry column." $nearest]
+}
+utl::info FLW 911 [format "M5 strap pairs from x = %.3f um every %.2f um, one centred at x = %.3f um, %.3f um from the nearest column." \
+  $pair_x0 $::env(M5_STRAP_PITCH) $channel_center $nearest]
 add_pdn_stripe -grid tile -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing $::env(M5_STRAP_SPACING) \
   -pitch $::env(M5_STRAP_PITCH) -offset $offset
 

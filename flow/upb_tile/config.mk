@@ -32,10 +32,12 @@ export PRE_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(UPB_SCRIPTS)/tile_floorplan.tcl
 export PDN_TCL = $(UPB_SCRIPTS)/tile_pdn.tcl
 # The floorplan leaves a channel for one M5 strap pair between the entry columns, a gcell of the
-# global router (0.57 um) clear of the flops on each side.
+# global router (0.57 um) clear of the flops on each side. Any pitch from 4.7 um up keeps the
+# other pairs as clear. At 5.4 um a row of clock buffers on the file's north edge, midway
+# between two pairs, dropped 0.601% of VDD.
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
-export M5_STRAP_PITCH = 5.4
+export M5_STRAP_PITCH = 4.8
 export REGFILE_STRAP_CLEARANCE = 0.57
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
