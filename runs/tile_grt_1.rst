@@ -125,16 +125,148 @@ the placed area after the repairs of global routing. The core is 42.336 x 84.780
   sequencer's microprogram path into u_seq/next_word[12], outside the specification's bar of
   -43 ps.
 
-No trial gave both no overflow and placement slack no worse than base, so the flow stays as it
-was and the overflow stays listed. Sides shows the cause. Keeping every read leaf east of the
-columns removes the crossing nets. It still needs a column position that both fills the west
-strip and keeps the first column clear of an M5 strap pair. At the 5.4 um strap pitch, no such
-position was found among these trials.
+None of these four gave both no overflow and placement slack no worse than base. Sides shows
+the cause, since with every read leaf east of the columns the crossing nets are gone. It still
+needs a column position that fills the west strip and keeps the columns clear of the M5 strap
+pairs. The four columns span 7.02 um, more than the strap pitch of 5.4 um, so no offset of the
+grid alone clears all of them.
+
+Strap channel
+-------------
+
+We keep the west strip of sides and put a strap pair between the columns instead of moving the
+columns past it:
+
+* The second and third columns stand apart by a pair (0.312 um) and a gcell (0.57 um) on each
+  side, which is 27 sites (1.458 um) in place of ten. The columns on each side of this channel
+  span 3.24 um, so any pitch from 4.7 um up keeps the other pairs at least a gcell from the
+  outer columns.
+* The power grid finds the entry columns in the database and centres one M5 pair in the channel.
+  The widths and layers of the grid stay as they were, and the offset follows the floorplan. The
+  grid script stops if a pair comes closer to a column than the clearance.
+* The channel is a placement blockage. The pair's gcells then keep M2 for the nets that cross
+  them, and the write logic has no room outside the strip that was sized for it.
+
+We ran this twice, first at the old pitch of 5.4 um and then at 4.8 um. A run before the first
+snapped the first strap to an M5 track, which left the channel's pair 0.558 um from the third
+column. It also ended with no overflow, at +10.8 ps at placement. The offset is now taken as
+computed, since the later straps of the grid were never on M5 tracks at this pitch.
+
+.. code-block:: text
+
+   tile_grt_1, channel at 4.8 um, floorplan and power grid
+   [INFO FLW-0909] Entry columns at x = 16.308, 18.198, 21.006, 22.896 um, after 294.8 um2 of
+                   write logic, with a 1.458 um strap channel.
+   [INFO FLW-0911] M5 strap pairs from x = 0.921 um every 4.80 um, one centred at x = 20.277 um,
+                   0.573 um from the nearest column.
+
+   tile_grt_1, channel at 4.8 um, global route
+   [INFO GRT-9038] Overflow of the first routes: 2635 tracks on 1434 gcell edges, 208 edges short of tracks.
+   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+   FIGURE upb_tile.grt_overflow_tracks 0 (limit 0) PASS (0 gcell edges over, after the last global route ...)
+
+Both runs ended global routing with no overflow, and the incremental routes after the repairs
+report none. Read logic west of the columns is 18.7 and 16.3 um2, against 66.1 in base and
+14.2 in sides. The worst placement path is the sequencer's microprogram path in both, into
+u_seq/next_word[36] at +20.2 ps and into u_seq/next_word[28] at -7.0 ps, inside the bar.
+
+At 5.4 um the routed tile failed the static drop, on a row of clock and repair buffers at
+y = 68.31 um along the file's north edge, midway between the VDD straps at x = 9.6 and 14.9 um:
+
+.. code-block:: text
+
+   tile_grt_1, channel at 5.4 um, sign-off
+   FAIL  ir           1 of 2 items passed, 242 s
+           fail drop/VDD: 0.60057 % (at most 0.6), 4.2 mV at clkbuf_leaf_0_core_clk (11.988, 68.31)
+
+That row drops 2.4 mV even under a strap, against 0.4 mV in the rows beside it, so its via stacks
+and its rail both count. A pitch of 4.8 um gives each pair about 11% less current and the rails
+a 21% smaller span drop, and keeps the columns clear. The routed tile then reads 0.47% on VDD:
+
+.. code-block:: text
+
+   tile_grt_1, channel at 4.8 um, sign-off
+   PASS  placement    4 of 4 items passed, 5 s
+   PASS  grid         7 of 7 items passed, 11 s
+   PASS  routing      5 of 5 items passed, 98 s
+   PASS  slack        30 of 30 items passed, 127 s
+   PASS  ir           2 of 2 items passed, 210 s
+   figures: die_area_um2=3589.2 core_area_um2=3589.2 cell_area_um2=2517.9 wire_length_um=1.249e+05
+            period_ns=0.851 setup_slack_ns=0.017493 hold_slack_ns=0.007332
+   SIGNOFF PARTIAL upb_tile (not signed off): 5 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - channel at 5.4 um
+     - channel at 4.8 um
+   * - global-route overflow
+     - 6 tracks, 6 edges
+     - none
+     - none
+   * - placement WNS / TNS (ps)
+     - -39.5 / -58.1
+     - +20.2 / 0
+     - -7.0 / -7.9
+   * - cell area after global routing (um2)
+     - 2,549.6
+     - 2,559.4
+     - 2,544.2
+   * - utilization
+     - 71.0%
+     - 71.3%
+     - 70.9%
+   * - wire length at global routing (um)
+     - 161,915
+     - 159,484
+     - 157,038
+   * - M5 pairs (west edge, then every pitch)
+     - 0.240, 5.4 um
+     - 3.921, 5.4 um
+     - 0.921, 4.8 um
+   * - nearest pair to a column
+     - under the second column
+     - 0.573 um
+     - 0.573 um
+   * - detailed routing violations
+     - 0 (tile_route_5)
+     - 0
+     - 0
+   * - sign-off setup / hold (ps)
+     - +11.7 / +11.1 (release_1)
+     - +14.0 / +10.8
+     - +17.5 / +7.3
+   * - static drop VDD / VSS
+     - 0.54% / 0.41% (release_1)
+     - 0.601%, fail / pass
+     - 0.47% / 0.42%
+
+The own checks on the 4.8 um build, at the tile's level:
+
+.. code-block:: text
+
+   FIGURE upb_tile.place_setup_ws_ps -7.0
+   FIGURE upb_tile.grt_overflow_tracks 0 (limit 0) PASS
+   FIGURE upb_tile.slvt_share_pct 7.03 % (limit 35.0) PASS (1209 SLVT, 2308 LVT, 13680 RVT cells)
+   FIGURE upb_tile.hold_buffer_area_pct 3.63 % (limit 7.0) PASS (1173 cells, 91.3 of 2517.9 um2)
+   FIGURE upb_tile.regfile_outside_fence 0 cells (limit 0) PASS
+   FIGURE upb_tile.regfile_foreign_pct 1.12 % (limit 2.0) PASS
+   FIGURE upb_tile.regfile_read_net_max_um 30.01 um (limit 35.0) PASS (routed, net u_regfile/_00402_,
+          2691 read nets, 0 over the limit)
+
+The flow keeps the channel at 4.8 um. The overflow check now fails only because
+flow_upb_tile_grt_overflow is still listed in signoff/pending, and the row of
+flow_upb_tile_place_setup still gives the figures of tile_route_5.
 
 Not run
 -------
 
-No trial went on to detailed routing, the final stage or sign-off, because none met the bar at
-global routing. The longest read net, the hold-buffer share and the tile's views were not
-measured, and the top was not laid out again. The placement figures come from the flow's
-placement timing report. The rebuilds of commits 1c81dd2 and f6f653c ran only to global routing.
+The four earlier trials stopped at global routing. The two channel runs went to the final
+stage, and only the sign-off checks placement, slack, routing, grid and ir were run on them.
+The 5.4 um run's VSS figure was not kept, because the 4.8 um run wrote over its sign-off folder.
+The rest of sign-off (drc, lvs, antenna, electrical and the function checks), the scan check, the
+floorplan check, the tile's views and the top were not run on the new tile. The placement figures
+come from the flow's placement timing report. The rebuilds of commits 1c81dd2 and f6f653c ran
+only to global routing.
