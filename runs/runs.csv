@@ -64,3 +64,10 @@ top_hold_3,worktree,upb_top,route,11.0,0.0,11.3,4 tracks,0,12279.0,82575
 top_hold_4,worktree,upb_top,route,14.1,0.0,11.7,2 tracks,1,,
 top_hold_5,worktree,upb_top,route,37.1,0.0,10.5,3 tracks,0,12191.4,81563
 top_hold_6,949d69f,upb_top,route,44.0,0.0,10.0,1 track,0,12184.5,80700
+tile_grt_4,a0dc54c,upb_tile,global route,-39.5,-58.1,,6 tracks,,2549.6,
+tile_grt_5,worktree,upb_tile,global route,27.9,0.0,,4 tracks,,2530.1,
+tile_grt_6,worktree,upb_tile,global route,13.7,0.0,,22 tracks,,2552.7,
+tile_grt_7,worktree,upb_tile,global route,33.0,0.0,,8 tracks,,2541.8,
+tile_grt_8,worktree,upb_tile,global route,-116.2,-271.0,,1 track,,2535.5,
+tile_grt_9,3cda019,upb_tile,sign-off,14.0,0.0,10.8,0 tracks,0,2559.4,
+tile_route_6,8bad78a,upb_tile,sign-off,17.5,0.0,7.3,0 tracks,0,2544.2,

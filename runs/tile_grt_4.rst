@@ -1,5 +1,9 @@
-tile_grt_1: global-route overflow at the register file's first column
+tile_grt_4: global-route overflow at the register file's first column
 =====================================================================
+
+The trials are listed in runs/runs.csv as tile_grt_4 (base), tile_grt_5 (padding), tile_grt_6
+(write slots), tile_grt_7 (sides), tile_grt_8 (sides and straps), tile_grt_9 (channel at 5.4 um)
+and tile_route_6 (channel at 4.8 um), which is the tile that the flow now builds.
 
 tile_route_5 leaves 6 tracks over on 6 gcell edges after its last global route. We rebuilt it
 from commit a0dc54c (trial base) and got the same figures, and the same -39.5 ps at placement on
@@ -9,7 +13,7 @@ first entry column, which starts at x = 18.85 um and whose scan flops close M2:
 
 .. code-block:: text
 
-   tile_grt_1, base, congestion report of the first route
+   tile_grt_4, base, congestion report of the first route
    violation type: Horizontal congestion
    	comment: capacity:16 usage:17 congestion:1
    	bbox = (18.8100, 38.7600) - (19.3800, 39.3300) on Layer -
@@ -154,13 +158,13 @@ computed, since the later straps of the grid were never on M5 tracks at this pit
 
 .. code-block:: text
 
-   tile_grt_1, channel at 4.8 um, floorplan and power grid
+   tile_grt_4, channel at 4.8 um, floorplan and power grid
    [INFO FLW-0909] Entry columns at x = 16.308, 18.198, 21.006, 22.896 um, after 294.8 um2 of
                    write logic, with a 1.458 um strap channel.
    [INFO FLW-0911] M5 strap pairs from x = 0.921 um every 4.80 um, one centred at x = 20.277 um,
                    0.573 um from the nearest column.
 
-   tile_grt_1, channel at 4.8 um, global route
+   tile_grt_4, channel at 4.8 um, global route
    [INFO GRT-9038] Overflow of the first routes: 2635 tracks on 1434 gcell edges, 208 edges short of tracks.
    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
    FIGURE upb_tile.grt_overflow_tracks 0 (limit 0) PASS (0 gcell edges over, after the last global route ...)
@@ -175,7 +179,7 @@ y = 68.31 um along the file's north edge, midway between the VDD straps at x = 9
 
 .. code-block:: text
 
-   tile_grt_1, channel at 5.4 um, sign-off
+   tile_grt_4, channel at 5.4 um, sign-off
    FAIL  ir           1 of 2 items passed, 242 s
            fail drop/VDD: 0.60057 % (at most 0.6), 4.2 mV at clkbuf_leaf_0_core_clk (11.988, 68.31)
 
@@ -185,7 +189,7 @@ a 21% smaller span drop, and keeps the columns clear. The routed tile then reads
 
 .. code-block:: text
 
-   tile_grt_1, channel at 4.8 um, sign-off
+   tile_grt_4, channel at 4.8 um, sign-off
    PASS  placement    4 of 4 items passed, 5 s
    PASS  grid         7 of 7 items passed, 11 s
    PASS  routing      5 of 5 items passed, 98 s
