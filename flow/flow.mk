@@ -27,12 +27,12 @@ upb_top_FLOORPLAN := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl 
 upb_tile_CTS := flow/scripts/post_cts.tcl
 upb_tile_GRT := flow/scripts/tile_grt_layers.tcl
 upb_tile_ROUTE := flow/scripts/route_eco.tcl
-upb_top_GRT := flow/scripts/top_grt_layers.tcl $(upb_top_ESTIMATES_TCL)
+upb_top_GRT := flow/scripts/top_grt_layers.tcl flow/scripts/top_port_edges.tcl $(upb_top_ESTIMATES_TCL)
 upb_top_ROUTE := flow/scripts/route_eco.tcl constraints/upb_top.eco.sdc
 upb_top_CTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/sram_clocks.tcl \
 	flow/scripts/clock_balance.tcl flow/scripts/scan_leaves.tcl \
 	flow/scripts/post_cts.tcl $(upb_top_ESTIMATES_TCL)
-upb_top_PLACE := flow/scripts/top_geometry.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
+upb_top_PLACE := flow/scripts/top_port_edges.tcl flow/scripts/top_geometry.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
 	$(upb_top_PNR_HOOKS)
 
 # TILE VIEWS
