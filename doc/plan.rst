@@ -200,8 +200,8 @@ register, and every long wire has a whole cycle.
 Tile, as built
 ~~~~~~~~~~~~~~
 
-The figures below are from the routed tile of the release run (tile_route_5), as the target
-check (``make target-check``) reads them from its DEF.
+The figures below are from the routed tile tile_route_6, as the target check
+(``make target-check``) reads them from its DEF.
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +213,22 @@ check (``make target-check``) reads them from its DEF.
      - one fence, (7.99, 16.20) to (37.31, 68.04) um, 29.32 x 51.84 um
      -
    * - register-file cells
-     - 4,853 cells, 914.7 um2, 60.2% of the fence
+     - 4,821 cells, 911.4 um2, 60.0% of the fence
      -
    * - other units' logic in the fence
-     - 0.92% of its area, no register-file cell outside it
+     - 1.12% of its area, no register-file cell outside it
      - 2%
    * - longest read net
-     - 25.07 um routed (u_regfile/_00685_), none of 2,704 read nets over the limit
+     - 30.01 um routed (u_regfile/_00402_), none of 2,691 read nets over the limit
      - 35 um
    * - multiply pipe, add pipe
      - west and east of the fence, abutting it (gap 0.00 um)
      - 0.54 um
    * - hold buffers
-     - 3.60% of cell area (1,120 cells, 91.0 of 2,529.5 um2)
+     - 3.63% of cell area (1,173 cells, 91.3 of 2,517.9 um2)
      - 7%
    * - SLVT cells
-     - 7.93% (1,363 of 17,181)
+     - 7.03% (1,209 of 17,197)
      - 35%
 
 Port budgets
@@ -307,24 +307,26 @@ The floorplan follows the data flow from west to east.
 * Routing: tiles use M1 to M6 for signals. The top uses up to M7, over the tiles on M7 only.
   M8 and M9 carry only power.
 
-As routed (run tile_route_4), the tile is 42.6 x 85.3 um at 64% starting utilization, from
-64% of the scan netlist's cell area with the height twice the width, and held since the RTL
-freeze. The register file's fence is 29.5 x 51.8 um in the middle of the tile, filled to 64%
-(and never under six rows a bit), with each operand bit in its own horizontal slice: the bit's
-24 entries in four columns ten sites apart in the middle, the multiply operand flops on the
-west edge and the add and port 5 flops on the east edge. The
-multiply pipe is fenced in an 8 um strip to the west and the add pipe, with about half the
-cells, in a 5 um strip to the east. The iterative unit is fenced south-east of the file, in a
-fence sized for its cells at 64%, and the sequencer takes the rest of the band to the west,
-with a site of padding on each side of its cells during global placement. The longest read
-net is 24.3 um routed, because each scan chain takes the file's flops as one run that enters
-and leaves the fence at one edge. Global routing keeps back 0.10 of M4 to M6 instead of the
-platform's 0.25, since no cell pin stands there and the straps' via stacks are obstructions
-already, and it ends with no overflow (17 edges in tile_route_2, runs/tile_route_3.rst and
-runs/tile_route_4.rst). With the padding, placement read -105.4 ps in tile_route_4 on the
-sequencer's path through its ROM, against -72.1 ps on the dispatch path in tile_route_2. With
-the ROM read one cycle ahead it reads -20.9 ps (run tile_place_12), within the specification's
-bar of -43 ps.
+As routed (run tile_route_6), the tile is 42.3 x 84.8 um at 64% starting utilization, from
+64% of the scan netlist's cell area with the height twice the width. The register file's fence
+is 29.3 x 51.8 um in the middle of the tile, filled to 60% (and never under six rows a bit),
+with each operand bit in its own horizontal slice. The bit's 24 entries stand in four columns
+(x = 16.31, 18.20, 21.01 and 22.90 um), the multiply operand flops on the fence's west edge and
+the add and port 5 flops on its east edge. The strip west of the columns is sized for the write
+logic alone at the placer's density. With more room there, read multiplexer leaves moved in
+while their roots stayed east, and their nets crossed the first column, whose flops close M2
+(runs/tile_grt_4.rst). The second and third columns stand 1.458 um apart, a strap pair and a
+gcell each side, and the power grid centres an M5 pair in that gap, which is kept free of cells.
+The M5 pairs stand 4.8 um apart, so no column lies within a gcell of one. The multiply pipe is
+fenced in an 8 um strip to the west and the add pipe, with about half the cells, in a 5 um strip
+to the east. The iterative unit is fenced south-east of the file, in a fence sized for its cells
+at 64%, and the sequencer takes the rest of the band to the west, with a site of padding on each
+side of its cells during global placement. The longest read net is 30.0 um routed. Global
+routing keeps back 0.10 of M4 to M6 instead of the platform's 0.25, since no cell pin stands
+there and the straps' via stacks are obstructions already, and it ends with no overflow (6
+tracks in tile_route_5). Placement reads -7.0 ps before the tree, on the sequencer's
+microprogram read, within the specification's bar of -43 ps (-39.5 ps in tile_route_5, -105.4
+ps in tile_route_4 before the ROM was read a cycle ahead).
 
 Top outline
 ~~~~~~~~~~~
