@@ -24,6 +24,11 @@ module upb_tile_tb;
   localparam int ITERATIVE_READ [2][2] = '{'{43, 101}, '{43, 83}};    // [leaf][square root]
   localparam int ITERATIVE_RESULT [2] = '{16, 14};
 
+  // Request number, counted from 0 in a node, of store word 0 in the internal program (word 64
+  // of the Tile schedule). Its second store comes two requests later, and the loads between
+  // them are read only after it.
+  localparam int FIRST_STORE_REQUEST = 32;
+
   // PORTS
   logic core_clk;
   logic core_rst_n;
@@ -81,6 +86,8 @@ module upb_tile_tb;
   bit wide_values;                         // node magnitudes over the whole exponent range
   bit mid_resets;
   bit meet_results;                         // a held load response meets an iterative result
+  bit late_jobs;                            // some nodes get late or held responses
+  bit edge_jobs;                            // some nodes take rounding_edge() operands
 
   // RANDOM NUMBERS
   // The bench keeps its own generator so that a run repeats in every simulator.
@@ -128,6 +135,22 @@ module upb_tile_tb;
     endcase
   endfunction
 
+  // Operands whose fractions end in a long run of zeros or ones, so that sums carry through the
+  // whole mantissa and products are exact. A significand of 1.5 makes every product with a
+  // full-width operand a tie or one bit short of it.
+  function automatic logic [31:0] rounding_edge(input logic [31:0] value);
+    logic [22:0] run;
+    if (value[30:23] == 8'd0 || value[30:23] == 8'hFF)
+      return value;
+    run = 23'((64'd1 << (12 + below(12))) - 1);
+    case (below(4))
+      0: return {value[31:23], value[22:0] & ~run};
+      1: return {value[31:23], value[22:0] | (run >> below(4))};
+      2: return {value[31:23], 23'h40_0000};
+      default: return value;
+    endcase
+  endfunction
+
   // JOBS
   typedef struct {
     node_t node;
@@ -142,6 +165,8 @@ module upb_tile_tb;
     bit bound;                              // eight-child node or full leaf
     int hold_read;                          // iterative read after dsp_valid, or -1
     int hold_write;                         // cycle after dsp_valid of the held load's first write
+    bit late;                               // most responses 30 to 59 cycles late
+    bit hold_stores;                        // responses held around the first two stores
   } job_t;
 
   job_t jobs[$];
@@ -228,7 +253,21 @@ module upb_tile_tb;
     job.reset_length = RESET_MIN_CYCLES;
     job.hold_read = -1;
     job.hold_write = -1;
+    job.late = 1'b0;
+    job.hold_stores = 1'b0;
     return job;
+  endfunction
+
+  function automatic void edge_operands(inout job_t job);
+    for (int c = 0; c < 8; c++) begin
+      job.children[c].mass = rounding_edge(job.children[c].mass);
+      job.children[c].x = rounding_edge(job.children[c].x);
+      job.children[c].y = rounding_edge(job.children[c].y);
+      job.children[c].z = rounding_edge(job.children[c].z);
+      if (!job.node.leaf)
+        for (int k = 0; k < 6; k++)
+          job.children[c].q[k] = rounding_edge(job.children[c].q[k]);
+    end
   endfunction
 
   // MEMORIES
@@ -272,9 +311,14 @@ module upb_tile_tb;
     logic [TAG_W-1:0] tag;
     logic [63:0] wdata;
     int arrival;
+    int number;                             // in the node, from 0
   } request_t;
 
   request_t requests[$];
+  request_t held_requests[$];
+  int node_requests;
+  bit stores_met;
+  int held_store_nodes;
   logic wheel_valid [WHEEL];
   logic [TAG_W-1:0] wheel_tag [WHEEL];
   logic [63:0] wheel_data [WHEEL];
@@ -282,6 +326,9 @@ module upb_tile_tb;
   logic wheel_credit [WHEEL];
   logic tag_busy [TAGS];
   int credits;
+  int tags_outstanding;
+  int most_tags;
+  int most_tags_at_store;
   int next_take;
   int writes_outstanding;
   int last_write_response;
@@ -315,12 +362,14 @@ module upb_tile_tb;
 
   task automatic clear_memory_model();
     requests.delete();
+    held_requests.delete();
     for (int i = 0; i < WHEEL; i++) begin
       wheel_valid[i] = 1'b0;
       wheel_credit[i] = 1'b0;
     end
     for (int t = 0; t < TAGS; t++)
       tag_busy[t] = 1'b0;
+    tags_outstanding = 0;
     credits = XBAR_DEPTH;
     next_take = 0;
     busy_until = 0;
@@ -340,6 +389,7 @@ module upb_tile_tb;
     request.tag = mem_req_tag;
     request.wdata = mem_req_wdata;
     request.arrival = now;
+    request.number = node_requests++;
     space = mem_addr_space(mem_req_addr);
     index = int'(mem_addr_index(mem_req_addr));
     word = int'(mem_addr_word(mem_req_addr));
@@ -356,6 +406,13 @@ module upb_tile_tb;
     if (tag_busy[mem_req_tag])
       fail($sformatf("tag %0d reused while outstanding", mem_req_tag));
     tag_busy[mem_req_tag] = 1'b1;
+    tags_outstanding++;
+    if (mem_req_write && tags_outstanding > most_tags_at_store)
+      most_tags_at_store = tags_outstanding;
+    if (current.hold_stores && request.number == FIRST_STORE_REQUEST + 2 &&
+        !(mem_req_write && tags_outstanding > 5))
+      fail($sformatf("request %0d of slot %0d is not a store behind five outstanding tags",
+                     request.number, current.node.slot));
     if (!mem_req_write && space) begin
       if (mem_req_tag[0])
         fail($sformatf("particle read with odd tag %0d", mem_req_tag));
@@ -363,7 +420,10 @@ module upb_tile_tb;
         fail($sformatf("particle read tag %0d while tag %0d outstanding", mem_req_tag,
                        mem_req_tag + 1'b1));
       tag_busy[mem_req_tag + 1'b1] = 1'b1;
+      tags_outstanding++;
     end
+    if (tags_outstanding > most_tags)
+      most_tags = tags_outstanding;
 
     // addresses
     if (mem_req_write) begin
@@ -393,6 +453,12 @@ module upb_tile_tb;
   endtask
 
   // CROSSBAR TAKE
+  // A node whose responses are held around its stores gets every other one promptly, so that the
+  // tags it holds at the second store are exactly the held ones.
+  function automatic bit jitter();
+    return memory_delays && !(in_flight && current.hold_stores);
+  endfunction
+
   function automatic int free_slot(input int earliest, input int beats);
     int cycle;
     cycle = earliest;
@@ -418,7 +484,7 @@ module upb_tile_tb;
 
     // credit
     credit_cycle = cycle + 1;
-    if (memory_delays && below(4) == 0)
+    if (jitter() && below(4) == 0)
       credit_cycle += 1 + below(8);
     // The port puts no bound on a credit's delay, so congestion holds some past the response.
     if (congestion && below(4) == 0)
@@ -429,8 +495,10 @@ module upb_tile_tb;
 
     // response beats
     slot = cycle + RESPONSE_LATENCY - 1;
-    if (memory_delays && below(3) == 0)
+    if (jitter() && below(3) == 0)
       slot += 1 + below(12);
+    if (current.late && below(4) != 0)
+      slot += 30 + below(30);
     slot = free_slot(slot, beats);
 
     // The first load that the tile sends after the iterative read is answered so that its first
@@ -457,6 +525,29 @@ module upb_tile_tb;
       fail($sformatf("memory model answered %h after %0d cycles", request.addr,
                      slot - request.arrival));
 
+    if (request.write && word <= 4 && !space)
+      node_store[index][word] = request.wdata;
+
+    // no grant in the cycle after a particle read
+    next_take = cycle + beats;
+
+    if (current.hold_stores && request.number >= FIRST_STORE_REQUEST - 3 &&
+        request.number <= FIRST_STORE_REQUEST + 1)
+      held_requests.push_back(request);
+    else
+      respond(request, slot);
+  endtask
+
+  task automatic respond(input request_t request, input int slot);
+    logic space;
+    int index;
+    int word;
+    int beats;
+
+    space = mem_addr_space(request.addr);
+    index = int'(mem_addr_index(request.addr));
+    word = int'(mem_addr_word(request.addr));
+    beats = (!request.write && space) ? 2 : 1;
     for (int b = 0; b < beats; b++) begin
       wheel_valid[(slot + b) % WHEEL] = 1'b1;
       wheel_tag[(slot + b) % WHEEL] = request.tag + TAG_W'(b);
@@ -470,11 +561,23 @@ module upb_tile_tb;
       else
         wheel_data[(slot + b) % WHEEL] = {random32(), random32()};
     end
-    if (request.write && word <= 4 && !space)
-      node_store[index][word] = request.wdata;
+  endtask
 
-    // no grant in the cycle after a particle read
-    next_take = cycle + beats;
+  // The five requests before the second store are answered once it has been sent, so that it
+  // finds them all outstanding: three loads and the first store hold the top tags, and the
+  // second store takes the next one below them.
+  task automatic release_held();
+    request_t request;
+    if (held_requests.size() == 0 || node_requests <= FIRST_STORE_REQUEST + 2)
+      return;
+    if (!stores_met) begin
+      stores_met = 1'b1;
+      held_store_nodes++;
+    end
+    while (held_requests.size() > 0) begin
+      request = held_requests.pop_front();
+      respond(request, free_slot(now + 2, (!request.write && mem_addr_space(request.addr)) ? 2 : 1));
+    end
   endtask
 
   // PACKER
@@ -555,6 +658,8 @@ module upb_tile_tb;
     for (int w = 0; w < 5; w++)
       written[w] = 0;
     held = 1'b0;
+    node_requests = 0;
+    stores_met = 1'b0;
     dsp_node <= node_pack(current.node);
     dsp_valid <= 1'b1;
     dispatch_cycle = now + 1;
@@ -568,6 +673,7 @@ module upb_tile_tb;
       wheel_credit[now % WHEEL] = 1'b0;
     if (mem_rsp_valid) begin
       tag_busy[mem_rsp_tag] = 1'b0;
+      tags_outstanding--;
       if (wheel_write[now % WHEEL]) begin
         writes_outstanding--;
         last_write_response = now;
@@ -579,6 +685,7 @@ module upb_tile_tb;
       accept_request();
     else if (mem_req_valid !== 1'b0)
       fail("mem_req_valid unknown");
+    release_held();
     if (mem_req_credit)
       credits++;
 
@@ -594,7 +701,7 @@ module upb_tile_tb;
     if (credits == 0 && requests.size() == XBAR_DEPTH)
       credit_starved++;
     if (requests.size() > 0 && now + 1 >= next_take && now + 1 >= busy_until &&
-        !(memory_delays && below(3) == 0))
+        !(jitter() && below(3) == 0))
       take_request(now + 1);
 
     mem_rsp_valid <= wheel_valid[(now + 1) % WHEEL];
@@ -745,6 +852,28 @@ module upb_tile_tb;
           job.reset_after = below(300);
           job.reset_length = RESET_MIN_CYCLES + below(8);
         end
+        if (edge_jobs && below(2) == 0)
+          edge_operands(job);
+        job.late = late_jobs && below(2) == 0;
+        jobs.push_back(job);
+      end
+    end
+
+    // Late responses: eight-child nodes first with the responses held around their first two
+    // stores, and at the end more with most responses late, for the deepest use of the tags.
+    if (late_jobs) begin
+      for (int i = 0; i < 4; i++) begin
+        job = make_job(8, 1'b0, 1'b0);
+        job.hold_stores = 1'b1;
+        job.inv_theta = jobs[0].inv_theta;
+        job.root_size = jobs[0].root_size;
+        jobs.push_front(job);
+      end
+      for (int i = 0; i < 24; i++) begin
+        job = make_job(8, 1'b0, 1'b0);
+        job.late = 1'b1;
+        job.inv_theta = jobs[jobs.size() - 1].inv_theta;
+        job.root_size = jobs[jobs.size() - 1].root_size;
         jobs.push_back(job);
       end
     end
@@ -785,6 +914,8 @@ module upb_tile_tb;
     memory_delays = test_name == "delays" || congestion;
     random_acks = test_name != "workload";
     special_values = test_name == "special";
+    late_jobs = test_name == "delays";
+    edge_jobs = test_name == "random" || test_name == "wide";
     wide_values = test_name == "wide";
     mid_resets = test_name == "reset";
     meet_results = test_name == "collide" || test_name == "adjacent";
@@ -805,6 +936,9 @@ module upb_tile_tb;
     credit_starved = 0;
     held = 1'b0;
     held_loads = 0;
+    most_tags = 0;
+    most_tags_at_store = 0;
+    held_store_nodes = 0;
     bound_cycles = '{0, 0};
     idle_since = 0;
     clear_memory_model();
@@ -843,6 +977,12 @@ module upb_tile_tb;
       if (credit_starved < 100)
         fail($sformatf("congestion held the tile without credits in only %0d cycles",
                        credit_starved));
+    end
+    if (late_jobs) begin
+      $display("at most %0d tags outstanding, %0d when a store was sent", most_tags,
+               most_tags_at_store);
+      if (held_store_nodes != 4)
+        fail($sformatf("responses held around the stores of %0d nodes, not 4", held_store_nodes));
     end
     if (meet_results)
       $display("%0d loads held to meet an iterative result", held_loads);
