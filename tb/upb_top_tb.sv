@@ -258,13 +258,14 @@ module upb_top_tb;
   // Depth first: a node's children's slots are allocated before the node or any child is
   // sent, and its descriptor goes before, between or after its children's subtrees.
   function automatic void plan_tree(input int root, input int before_percent,
-                                    input int wait_cycles);
+                                    input int wait_cycles, input bit root_placed = 1'b0);
     int stack [$];
     int cursor [$];
     int n;
     int k;
     int child;
-    plan_push(STEP_ROOT, root);
+    if (!root_placed)
+      plan_push(STEP_ROOT, root);
     if (node_leaf[root]) begin
       plan_send(root);
       return;
@@ -351,6 +352,15 @@ module upb_top_tb;
     window = narrow;
     window_escapes++;
     return 1'b1;
+  endfunction
+
+  // A root at a slot of the test's choice, taken at once.
+  function automatic void place_root(input int n, input int slot);
+    if (slot_node[slot] >= 0 || entry_busy[slot % ENTRIES])
+      $fatal(1, "slot %0d is not free", slot);
+    slot_node[slot] = n;
+    node_slot[n] = slot;
+    entry_busy[slot % ENTRIES] = 1'b1;
   endfunction
 
   function automatic logic [127:0] descriptor_of(input int n);
@@ -1009,6 +1019,37 @@ module upb_top_tb;
     for (int tree = 0; tree < 4; tree++)
       start_tree(2, 30, 1'b1, 50);
     drain();
+
+    // Every child's result before its parent's descriptor, with the parent in each row of 16
+    // scoreboard entries and in both halves of the slots. Once the children are out the engine
+    // holds nothing but their entries and the parent's count, and is still not idle.
+    window = ENTRIES;
+    begin
+      int roots [16];
+      logic [31:0] status;
+      for (int row = 0; row < 16; row++) begin
+        roots[row] = tree_new(1, 9, 1'b0, 0);
+        place_root(roots[row], 16 * row + $urandom_range(0, 15) + (row % 2) * ENTRIES);
+        plan_tree(roots[row], 0, 300, 1'b1);
+      end
+      for (int row = 0; row < 16; row++) begin
+        for (int k = 0; !children_done(roots[row]); k++) begin
+          if (k > 20000) begin
+            stuck_report($sformatf("children of slot %0d not done", node_slot[roots[row]]));
+            break;
+          end
+          @(posedge core_clk);
+        end
+        core_wait(150);
+        reg_read(REG_STATUS, status);
+        if (node_sent[roots[row]])
+          fail($sformatf("slot %0d sent before STATUS was read", node_slot[roots[row]]));
+        else if (status[0] !== 1'b0)
+          fail($sformatf("STATUS %h while slot %0d waits for its descriptor", status,
+                         node_slot[roots[row]]));
+      end
+    end
+    drain();
     check_idle();
   endtask
 
@@ -1036,6 +1077,51 @@ module upb_top_tb;
       $display("credits still flow after 1990 cycles of stall");
     start_trees(300, 3, 20);
     drain();
+    check_idle();
+
+    // tile 0 beside each other tile
+    for (int tile = 1; tile < TILES; tile++)
+      stall_order(tile);
+    reg_write(REG_TILE_MASK, 32'((64'd1 << TILES) - 1));
+  endtask
+
+  // Four root leaves behind a stall, with tile 0 and one other tile enabled. The first leaf
+  // waits on rs_* and the second in the packer, so both free their tiles before the next is
+  // dispatched, and the third is still busy when the fourth is. Whatever state the two round
+  // robins start in, the dispatcher then gives the last two different tiles in an order that
+  // the packer's round robin follows, so the four results leave in the order sent.
+  task automatic stall_order(input int tile);
+    int leaves [4];
+    new_session();
+    reg_write(REG_TILE_MASK, 32'd1 | (32'd1 << tile));
+    core_wait(8);
+    window = ENTRIES;
+    ready_percent = 100;
+    send_gap_percent = 0;
+    stall_until = core_cycle + 100000;
+    for (int k = 0; k < 4; k++) begin
+      leaves[k] = tree_new(0, 1, 1'b1, 0);
+      plan_tree(leaves[k], 0, -1);
+      case (k)
+        0: begin
+          for (int c = 0; !rs_tvalid; c++) begin
+            if (c > 5000) begin
+              fail("no result on rs_* for the first leaf");
+              break;
+            end
+            @(posedge core_clk);
+          end
+        end
+        2: core_wait(100);
+        default: core_wait(400);
+      endcase
+    end
+    stall_until = 0;
+    drain();
+    for (int k = 1; k < 4; k++)
+      if (node_done_cycle[leaves[k]] <= node_done_cycle[leaves[k - 1]])
+        fail($sformatf("with tiles 0 and %0d, leaf %0d of the stall left before leaf %0d", tile,
+                       k, k - 1));
     check_idle();
   endtask
 
