@@ -462,3 +462,104 @@ Verification
   :doc:`protocol_model`).
 * Unit tests of the floating-point units, the load/store unit, the crossbar and the registers.
 * Own checks of the targets that sign-off does not measure, listed in the README.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check left seven survivors in the tile and five in the top. We gave
+six of them a test that kills them, in the runs that the table names. The other six are
+equivalent: no sequence at the tile's or the top's ports tells them from the RTL, for the
+reason given. They remain survivors in the check's count, because its proof does not decide
+them within its time limit. Survivors are named by source line, because the check's mutant
+numbers can move from one run to the next.
+
+Two bounds of the microprogram carry the load/store unit's cases. A load's tag is busy from
+its request until its first reader at most, because the reader stalls until the data is
+written, and a store's tag at most until the retire. Counted over the Tile schedule, an
+internal node then holds at most 7 tags (5 loads and 2 stores at word 67) and a leaf at most
+5 (two particle pairs, or its 5 stores). The delays runs of the tile testbench, which send
+most responses of their late nodes 30 to 59 cycles late, report at most 7. Single tags are taken from tag 15 down, so
+with at most 7 busy they lie in tags 9 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 32 48
+
+   * - level
+     - module
+     - mutation
+     - killing test, or why it is equivalent
+   * - tile
+     - upb_prefix_adder (u_fadd.u_round), line 74
+     - carry_in stuck at 1 in the carry into bit 19
+     - upb_tile_tb, runs random and wide. Half of their nodes take operands whose fractions end
+       in a long run of ones, so M.0 = +0 + m0 passes a fraction whose low 19 bits are ones
+       through the rounding adder without an increment. Word 0 then differs from the model.
+   * - tile
+     - upb_lsu, line 106
+     - single_mask also sets tag 3 when tag 10 is the highest free tag
+     - upb_tile_tb, runs delays. The first four nodes are eight-child nodes whose requests 29 to
+       33 are answered only after request 34 (the second store) has been sent, so that store
+       takes tag 10 with tags 11 to 15 busy. The leaked tag 3 is marked as a write, so
+       stores_pending stays high and the node never retires.
+   * - tile
+     - upb_lsu, line 329
+     - one pair's term in pair_ok_after inverted, so the pair counts as free when one of its
+       tags is busy
+     - Equivalent. pair_ok changes only when every other pair has a busy tag, which needs
+       busy tags in seven pairs. An internal node's singles lie in tags 9 to 15 (four pairs), and
+       a leaf holds at most 5 tags.
+   * - tile
+     - upb_lsu, line 326
+     - ~&busy_after stuck at 1 in single_ok_after
+     - Equivalent. single_ok is 0 only with all 16 tags busy, and a node holds at most 7.
+   * - tile
+     - upb_lsu, line 329
+     - tag 10 taken as busy in pair_ok_after for the cycle of a particle read
+     - Equivalent. It changes pair_ok only when pair 5 is the one free pair after the read,
+       which needs busy tags in the seven other pairs. A leaf holds at most 5 tags besides the
+       pair just taken.
+   * - tile
+     - upb_fmul, line 126
+     - enable of s1_carry_6 inverted
+     - upb_tile_tb, runs random and wide. Their rounding-edge operands include significands of
+       1.5, whose products with a full-width operand are ties. Carry bit 6 decides the rounding
+       of some of them, and the mutant register holds the carry of an idle cycle's operands.
+   * - tile
+     - upb_fadd, line 135
+     - enable of s2_sum stuck at 1
+     - Equivalent. Stage 2 feeds only add_port_data, which is loaded only at a gclk edge with
+       add_valid_q[2] set. Stage 2 was loaded at the gclk edge before, where add_valid_q[1]
+       set en, and gclk does not tick in between. The port register loaded during reset is
+       neither written to an entry nor bypassed before an add writes it.
+   * - top
+     - upb_dispatcher, line 137
+     - TILE_W'(i) >= tile_ptr stuck at 0 for one tile (tile 4), so the pick passes over it
+       above the pointer
+     - upb_top_tb, run stall. With tile 0 and each other tile enabled in turn, four root leaves
+       are sent behind a held rs_tready. The dispatcher's and the packer's round robins must
+       emit them in the order sent, whatever state they start in. With tiles 0 and 4 the
+       mutant gives the last two leaves each other's tiles, and they leave swapped.
+   * - top
+     - upb_scoreboard, line 52
+     - occupied of one entry e reads the tally of entry e ^ 16
+     - Equivalent. occupied feeds only idle. If e is empty and e ^ 16 holds credits, e ^ 16 is
+       occupied itself. If e holds credits before its descriptor, some other entry is occupied:
+       an internal node's result releases as many slots as it took credits and a root's result
+       its own slot, so the releases are at least one short of the nodes that have arrived.
+   * - top
+     - upb_scoreboard, line 256
+     - idle stuck at 1 out of reset
+     - upb_top_tb, run protocol. A depth-one tree in each row of the scoreboard sends its
+       children first, and STATUS bit 0 must read 0 while the parent waits.
+   * - top
+     - upb_scoreboard, line 204
+     - reuse test on arrival inverted in row 13 (entries 208 to 223)
+     - upb_top_tb, run protocol, the same trees. The mutant takes the parent's descriptor in
+       row 13 for a reused slot and drops it, so the tree never drains.
+   * - top
+     - upb_dispatcher, line 177
+     - !read_valid stuck at 1 in commit
+     - Equivalent. read_valid is high only in the two cycles after a commit, because a read that
+       loses to an ingress write holds off the next write (write_hold). A commit needs
+       pick_age = 2, which comes in the third cycle after the last commit.
