@@ -283,8 +283,10 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
    * - F3-R3
      - A channel of 12 um is 222.2 sites and could snap wider.
      - low
-     - Open: the floorplan check does not measure each channel.
-     - not covered
+     - The channels are 220 sites (11.88 um). The floorplan check measures the gap between
+       every pair of neighbouring tiles in both rows, 11.81 to 11.95 um in top_route_33, and
+       fails any over 12 um.
+     - make flow-check
    * - F3-R4
      - The 75% of the logic rows is set as much by the area goal as by the track count.
      - medium
