@@ -238,7 +238,8 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        stop the clock that writes it.
      - medium
      - The entries' gates take the free-running clock in upb_regfile, and every stalled run
-       completes. The plan does not name that branch for the shared port (open).
+       completes. The plan (Clocking) now names that branch for the shared port, whose select
+       has no register of its own.
      - upb_tile_tb:test=delays, test=congested
    * - F1-R7
      - The shared port's select adds to the cycle-6 write path.

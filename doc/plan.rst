@@ -93,8 +93,12 @@ Clocking
   stall freezes issue and both pipes together. The port registers, the load/store unit and
   the iterative unit are on the free-running branch. In the register file each of the three
   write ports has a gate on its data and address registers, and each entry loads through its
-  own gate. Every gate is an ICG behind upb_clock_gate, with its test enable on scan_en and
-  its enable ORed with the domain's reset.
+  own gate. The entries' gates take the free-running clock. The load port, which the
+  iterative result shares, has no register of its own. Its pair, half enables and data are
+  selected at the file's edge from the load/store unit's and the iterative unit's outputs, which
+  are on the free-running branch too, so a stall never holds back a load or an iterative write.
+  Every gate is an ICG behind upb_clock_gate, with its test enable on scan_en and its enable
+  ORed with the domain's reset.
 * Shift mode: test_mode = 1 and scan_en = 1, both clocks at 5 ns in phase. In test mode the
   reset synchronizers pass the reset pins straight through.
 
