@@ -102,7 +102,8 @@ make target of an own test.
      - scripts/check_tracks.py on the routed top in CI (target-check), and the floorplan note
        in :doc:`plan` (run top_route_10: no net crosses a 256x128 macro, the fullest layer over
        any column is at 41%, M6 over node store macro 3; 35% in top_route_16). The top's
-       global route still ends 3 tracks over, over no macro column (open)
+       global route still ends 2 tracks over (top_route_33), at the mouth of the middle
+       channel and over no macro column (open, signoff/pending)
    * - R2-1
      - cfg_rst_n alone cleared the register view, and the core copied those reset values at
        the next idle.
@@ -298,7 +299,8 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - Demand split 4:3 between the rows below and above the macro row puts the lower rows at
        86% at the cut.
      - medium
-     - Open: the macro row stays centred. The overflow stays in the lower rows above tile 2.
+     - Open: the macro row stays centred. The overflow that is left (2 tracks, top_route_33)
+       stands in the lower rows, at the mouth of the channel between tiles 2 and 3.
      - make overflow-check
    * - F3-R6
      - M6 counted without its straps, the port-edge gcell rows, and the macro row's free M6.
