@@ -115,7 +115,7 @@ arc-cases:
 CORRELATION_PORTS := nd_tvalid nd_tdata[0] nd_tdata[127] nd_tuser[8] nd_credit nd_rel_valid nd_rel_slot[8] \
 	pt_tvalid pt_tdata[127] pt_tlast pt_credit rs_tready rs_tvalid rs_tdata[0] rs_tdata[127] rs_tlast \
 	axil_awvalid axil_wdata[31] axil_araddr[0] axil_arready axil_rdata[31] axil_bvalid irq
-LAYOUT_RUN ?= top_route_25
+LAYOUT_RUN ?= top_route_33
 
 correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts/correlate_views.py scripts/liberty.py
 	python3 scripts/correlate_views.py --run $(LAYOUT_RUN) --sdc $(HANDOFF_DIR)/upb_top.func.sdc \
