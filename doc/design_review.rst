@@ -212,23 +212,37 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        waits. A second iterative operation must not issue while a result waits.
      - low
      - The order of the arithmetic leaves at most one iterative result outstanding per tile.
-       No assertion states the rule yet (open).
-     - upb_tile_tb:test=collide
+       The assertion single_iterative in the tile testbench checks that no iterative operation
+       issues while a result waits. It was seen to fail in test=collide on a copy of the RTL
+       whose interlock lets an iterative read go while a result waits, with a square root added
+       at word 52 of the internal program.
+     - single_iterative in all twelve upb_tile_tb runs. Results wait in test=collide,
+       test=congested and test=delays.
    * - F1-R3
      - An iterative result waiting behind a burst of load responses stalls the sequencer once a
        word needs it, and "loads are the only variable latency" no longer holds in words.
      - medium
      - The wait existed before the change, since the iterative result already gave way to a
        load write. node_cycles is measured with the congested and delayed runs. The sentence in
-       the plan is corrected. No bound per operation is stated (open).
-     - upb_tile_tb:test=collide, test=congested, test=delays
+       the plan is corrected. The plan now bounds the wait at five cycles per operation, and
+       the assertion iterative_wait_bound checks it. The longest wait measured is 3 cycles, in
+       test=delays seed 3 and test=congested. The assertion was seen to fail (a wait of 6
+       cycles) on a copy of the RTL whose iterative result also gives way while any tag is busy.
+     - iterative_wait_bound in all twelve upb_tile_tb runs. test=collide, test=congested and
+       test=delays print the longest wait.
    * - F1-R4
      - A pending bit cleared on the iterative unit's done rather than on its write would let a
        read see the old entry in the collision case.
      - medium
-     - The bench checks every result against the model in the collision runs. The rule (set
-       at issue, cleared by the actual write) is not stated in the plan or asserted (open).
-     - upb_tile_tb:test=collide
+     - The bench checks every result against the model in the collision runs. The plan states
+       the rule (set at issue, cleared by the actual write), and the assertions
+       pending_set_at_issue and pending_cleared_by_write check it for every load pair and the
+       iterative result. They were seen to fail on a copy of the RTL that clears the bit on the
+       iterative unit's done: test=collide gave one failure per node, 12 in all, while every
+       result still matched the model.
+     - pending_set_at_issue and pending_cleared_by_write in all twelve upb_tile_tb runs.
+       test=collide makes a load write meet an iterative result, and test=adjacent puts one
+       in the cycle before or after it.
    * - F1-R5
      - Pending bits per pair stall reads of the other half of an iterative destination.
      - low
