@@ -239,7 +239,8 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        pending_set_at_issue and pending_cleared_by_write check it for every load pair and the
        iterative result. They were seen to fail on a copy of the RTL that clears the bit on the
        iterative unit's done: test=collide gave one failure per node, 12 in all, while every
-       result still matched the model.
+       result still matched the model. pending_set_at_issue failed in test=collide on a copy
+       whose particle loads leave their second pair unreserved.
      - pending_set_at_issue and pending_cleared_by_write in all twelve upb_tile_tb runs.
        test=collide makes a load write meet an iterative result, and test=adjacent puts one
        in the cycle before or after it.
