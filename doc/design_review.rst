@@ -212,7 +212,7 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        waits. A second iterative operation must not issue while a result waits.
      - low
      - The order of the arithmetic leaves at most one iterative result outstanding per tile.
-       The assertion single_iterative in the tile testbench checks that no iterative operation
+       The assertion single_iterative in upb_tile checks that no iterative operation
        issues while a result waits. It was seen to fail in test=collide on a copy of the RTL
        whose interlock lets an iterative read go while a result waits, with a square root added
        at word 52 of the internal program.
@@ -225,11 +225,12 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - The wait existed before the change, since the iterative result already gave way to a
        load write. node_cycles is measured with the congested and delayed runs. The sentence in
        the plan is corrected. The plan now bounds the wait at five cycles per operation, and
-       the assertion iterative_wait_bound checks it. The longest wait measured is 3 cycles, in
-       test=delays seed 3 and test=congested. The assertion was seen to fail (a wait of 6
+       the assertion iterative_wait_bound checks it. The longest wait, measured once with a
+       testbench counter that was not kept, is 3 cycles, in test=delays seed 3 and
+       test=congested. The assertion was seen to fail (a wait of 6
        cycles) on a copy of the RTL whose iterative result also gives way while any tag is busy.
-     - iterative_wait_bound in all twelve upb_tile_tb runs. test=collide, test=congested and
-       test=delays print the longest wait.
+     - iterative_wait_bound in all twelve upb_tile_tb runs. Results wait in test=collide,
+       test=congested and test=delays.
    * - F1-R4
      - A pending bit cleared on the iterative unit's done rather than on its write would let a
        read see the old entry in the collision case.

@@ -160,8 +160,9 @@ schedule and every tile port stay the same cycle for cycle.
 
 Loads are the only variable latency, and an iterative result waits behind any load write.
 The sequencer keeps a pending bit for every pair that waits for a load and one for the
-iterative result, and stalls the whole datapath when an operation needs one. Every destination is reserved from issue to its last read, so a stall can never
-expose an old or a new value too early.
+iterative result, and stalls the whole datapath when an operation needs one. Every
+destination is reserved from issue to its last read, so a stall can never expose an old or a
+new value too early.
 
 The shared write port keeps three rules:
 
@@ -173,8 +174,7 @@ The shared write port keeps three rules:
   unit thus holds at most one result.
 * An iterative result waits at most five cycles. At most five pairs wait for a load at a
   time, as counted over the schedule and reached in every tile run, and a load is written six
-  or more cycles after its issue, so no run of load writes
-  is longer than five cycles. An iterative operation therefore takes at most five cycles
+  or more cycles after its issue, so no run of load writes is longer than five cycles. An iterative operation therefore takes at most five cycles
   more than its fixed latency.
 
 Seven-cycle read
@@ -512,13 +512,12 @@ Verification
   against the model and written from the specification by engineers other than the RTL's
   authors. The tile's workload prints the largest dispatch-to-retire time of an eight-child
   node or full leaf, and the top's the mean interval between such results.
-* Assertions bound into the tile's sequencer check the shared write port's rules (Tile) in
-  every run of the tile testbench: single_iterative, pending_set_at_issue,
-  pending_cleared_by_write and iterative_wait_bound. A failure adds to the testbench's error
-  count, so the run ends in BENCH FAIL. Each was seen to fail in run collide on a copy of the
-  RTL with its rule broken, and the rows F1-R2 to F1-R4 of :doc:`design_review` give the
-  copies. The runs delays, congested and collide make results wait, and print the longest
-  wait (3 cycles, in delays seed 3 and congested).
+* Assertions in upb_tile check the shared write port's rules (Tile) in every run of the tile
+  testbench: single_iterative, pending_set_at_issue, pending_cleared_by_write and
+  iterative_wait_bound. A failing assertion ends the run with an error, and sign-off's bench
+  check then fails. Each was seen to fail in run collide on a copy of the RTL with its rule
+  broken, and the rows F1-R2 to F1-R4 of :doc:`design_review` give the copies. The runs
+  delays, congested and collide make results wait.
 * Murphi models of the slot and scoreboard protocol, run by ``make model`` (see
   :doc:`protocol_model`).
 * Unit tests of the floating-point units, the load/store unit, the crossbar and the registers.

@@ -423,4 +423,32 @@ module upb_tile
   load_readable: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     written_q |-> !u_seq.pending[written_pair_q]);
 
+  // SHARED WRITE PORT
+  // A pending bit rises only with its issue and falls only with its pair's write, and no second
+  // iterative operation issues while a result waits. At most five pairs wait for a load at a time
+  // and a load is written six or more cycles after its issue, so a result never waits six cycles.
+  logic        iter_waiting;
+  logic [11:0] pair_issued;
+  logic [11:0] pair_written;
+
+  assign iter_waiting = iter_valid & ~iter_write;
+  assign pair_issued = ld_valid ? (12'd1 << ld_pair) | (leaf ? 12'd1 << (ld_pair + 4'd1) : 12'd0) : 12'd0;
+  assign pair_written = lw_valid ? 12'd1 << lw_pair : 12'd0;
+
+  single_iterative: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    iter_waiting |-> !u_seq.iter_issue);
+  iterative_wait_bound: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !($past(iter_waiting, 1) && $past(iter_waiting, 2) && $past(iter_waiting, 3)
+      && $past(iter_waiting, 4) && $past(iter_waiting, 5) && $past(iter_waiting, 6)));
+  pending_set_at_issue: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(rst_n) === 1'b1 |->
+      (u_seq.pending & ~$past(u_seq.pending) & ~$past(pair_issued)) == '0
+      && ($past(pair_issued) & ~u_seq.pending) == '0
+      && !(u_seq.iter_pending && !$past(u_seq.iter_pending) && !$past(u_seq.iter_issue))
+      && !($past(u_seq.iter_issue) && !u_seq.iter_pending));
+  pending_cleared_by_write: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(rst_n) === 1'b1 |->
+      ($past(u_seq.pending) & ~u_seq.pending & ~$past(pair_written)) == '0
+      && !($past(u_seq.iter_pending) && !u_seq.iter_pending && !$past(iter_write)));
+
 endmodule

@@ -143,3 +143,16 @@ spread on this path. In tile_place_12 the worst paths elsewhere have 32 ps (load
 The sequencer synthesizes to 2,187 cells (257.5 um2) against 1,899 (212.9 um2), with 82 more
 flops. With both changes the tile has 14,549 cells (2,107.4 um2) against 15,146 (2,142.0 um2).
 The clock tree, routing and the sign-off of a layout were not run on this RTL, nor the top.
+
+RTL freeze: assertions of the shared write port
+===============================================
+
+Reason: review rows F1-R2 to F1-R4 (doc/design_review.rst), which asked for the rules of the
+load port that the iterative result shares to be asserted. Four assertions were added to
+upb_tile (single_iterative, iterative_wait_bound, pending_set_at_issue and
+pending_cleared_by_write), beside the existing load_written and load_readable. They read the
+sequencer's pending bits by hierarchical name, as load_readable does, and no logic was changed.
+Synthesis of the changed upb_tile gives the same netlist byte for byte, so tile_route_6 and
+top_route_33 stand. Each assertion was seen to fail in the collide run on a copy of the RTL with
+its rule broken, and sign-off's bench check failed on the copy that clears a pending bit on the
+iterative unit's done.
