@@ -9,8 +9,8 @@ own logic and 14 SRAM macros, and it carries its own supply grid up to M9. What 
 ports and registers is specified in the interface note (Burzil-UPB interface), and the structure
 in the plan (Burzil-UPB plan).
 
-Every figure here comes from the layouts of record, top_route_16 on tile_route_4 (flow of commit
-8a1082e), and both passed the whole sign-off (SIGNOFF PASS). The tables between the FIGURES
+Every figure here comes from the layouts of record, top_route_33 on tile_route_6, which passed
+the whole sign-off (SIGNOFF PASS at both levels) in the release run (runs/release_2.rst). The tables between the FIGURES
 markers are written by ``make integration-doc`` from the hand-off files, the sign-off reports
 and the flat timing logs, so they will be refreshed on the final layout. The rest of the text
 gives rules that do not follow the layout.
@@ -27,11 +27,11 @@ Outline and placement
      - size (um)
      - place (um)
    * - die
-     - 366.768 x 300.780
-     - (0, 0) to (366.768, 300.780), aspect 1.22:1
+     - 381.888 x 293.760
+     - (0, 0) to (381.888, 293.760), aspect 1.30:1
    * - keep-out
      - 40.0 x 40.0
-     - (326.768, 260.780) to (366.768, 300.780), no metal on M1 to M9
+     - (341.888, 253.760) to (381.888, 293.760), no metal on M1 to M9
 
 .. END FIGURES outline
 
@@ -56,39 +56,39 @@ Signal pins stand on the die edge, at least two tracks apart, on M3 to M6.
      - pin size, x by y (um)
    * - west
      - M4
-     - 198
+     - 180
      - nd_*, nd_rel_*, pt_*
-     - y = 93.612 to 211.020
+     - y = 96.300 to 187.500
      - 0.084 x 0.024
    * - west
      - M6
-     - 86
+     - 104
      - nd_*, nd_rel_*, pt_*
-     - y = 89.360 to 210.320
+     - y = 94.992 to 187.408
      - 0.069 x 0.032
    * - east
      - M4
-     - 79
+     - 82
      - rs_*
-     - y = 87.372 to 94.860
+     - y = 86.796 to 94.572
      - 0.084 x 0.024
    * - east
      - M6
-     - 52
+     - 49
      - rs_*
-     - y = 87.568 to 94.864
+     - y = 87.568 to 94.480
      - 0.069 x 0.032
    * - south
      - M3
      - 68
-     - axil_*, cfg_clk, core_rst_n, scan_*
-     - x = 25.713 to 218.025
+     - axil_*, cfg_clk, cfg_rst_n, scan_*
+     - x = 29.241 to 230.049
      - 0.018 x 0.037
    * - south
      - M5
      - 53
-     - axil_*, cfg_rst_n, core_clk, irq, scan_*, test_mode
-     - x = 25.644 to 218.028
+     - axil_*, core_clk, core_rst_n, irq, scan_*, test_mode
+     - x = 29.196 to 230.028
      - 0.024 x 0.084
 
 .. END FIGURES pins
@@ -100,7 +100,7 @@ since a router takes an obstruction there for another net. The chip must reach e
 outside the die on the pin's own layer. M8 and M9 carry only the block's supply straps, given as
 the pins VDD and VSS. The abstract has no cut shapes. ``make abstract-route`` places the
 abstract in a test die, wires every signal pin out to the die's edge and routes it, and fails
-on any violation. On top_route_16 all 536 nets routed with none.
+on any violation. On top_route_33 all 536 nets routed with none.
 
 Note that the M9 straps reach 9 nm beyond the north and south edges, as the grid was drawn, and
 the abstract gives them so.
@@ -129,33 +129,33 @@ this pattern:
      - 7.2, 50.4, 93.6, 136.8, 180, 223.2, 266.4, 309.6
      - 21.6 to 280.8, every 43.2
    * - VDD
-     - 7 x 6
-     - 28.8, 72, 115.2, 158.4, 201.6, 244.8, 288
+     - 8 x 6
+     - 28.8, 72, 115.2, 158.4, 201.6, 244.8, 288, 331.2
      - 43.2 to 259.2, every 43.2
-   * - VDD
-     - 1 x 5
-     - 331.2
-     - 43.2 to 216, every 43.2
    * - VDD
      - 1 x 6
      - 352.8
      - 21.6 to 237.6, every 43.2
+   * - VDD
+     - 1 x 5
+     - 374.4
+     - 43.2 to 216, every 43.2
    * - VSS
      - 8 x 6
      - 4, 47.2, 90.4, 133.6, 176.8, 220, 263.2, 306.4
      - 43.2 to 259.2, every 43.2
    * - VSS
-     - 7 x 7
-     - 25.6, 68.8, 112, 155.2, 198.4, 241.6, 284.8
+     - 8 x 7
+     - 25.6, 68.8, 112, 155.2, 198.4, 241.6, 284.8, 328
      - 21.6 to 280.8, every 43.2
-   * - VSS
-     - 1 x 6
-     - 328
-     - 21.6 to 237.6, every 43.2
    * - VSS
      - 1 x 5
      - 349.6
      - 43.2 to 216, every 43.2
+   * - VSS
+     - 1 x 6
+     - 371.2
+     - 21.6 to 237.6, every 43.2
 
 .. END FIGURES bumps
 
@@ -197,28 +197,28 @@ below:
      - worst point
    * - upb_top
      - VDD
-     - 1.33
-     - 9.31
+     - 1.32
+     - 9.26
      - 2.4
-     - u_node_store/g_macro[8].u_sram/u_macro
+     - u_node_store/g_macro[4].u_sram/u_macro
    * - upb_top
      - VSS
-     - 1.62
-     - 11.3
+     - 1.63
+     - 11.4
      - 2.4
      - u_node_store/g_macro[6].u_sram/u_macro
    * - upb_tile
      - VDD
-     - 0.54
-     - 3.78
+     - 0.47
+     - 3.28
      - 0.6
-     - clkbuf_leaf_17__0943_
+     - _1932_
    * - upb_tile
      - VSS
-     - 0.59
-     - 4.13
+     - 0.42
+     - 2.97
      - 0.6
-     - clkbuf_leaf_13__0943_
+     - clkbuf_leaf_7__0956_
 
 .. END FIGURES drop
 
@@ -228,7 +228,9 @@ because the SRAMs have no real power model, so they are estimates.
 
 The power below is sign-off's on the top testbench's sustained workload (test=workload,
 6.8 us), at the typical corner and the signed-off period. Each tile counts with the power of its
-own testbench's workload, and the SRAMs with their assumed power, so the total is an estimate.
+own testbench's workload. The SRAMs count twice: with their views' own power at the workload's
+activity (47.2 mW for the 14, from sign-off's instance report) and with the assumed power above
+(50 mW), so the total is an upper estimate, and without the assumed power it is about 166 mW.
 It leaves out glitch power, since the activity comes from a simulation without cell delays.
 
 .. BEGIN FIGURES power
@@ -243,15 +245,15 @@ It leaves out glitch power, since the activity comes from a simulation without c
    * - top, sequential
      - 21.1
    * - top, combinational
-     - 5.1
+     - 4.5
    * - top, clock tree
-     - 10.3
+     - 11.0
    * - macros: 12 tiles and 14 SRAMs
-     - 179.9
+     - 179.7
    * - one tile, from its own workload
-     - 6.893
+     - 6.873
    * - leakage of the top
-     - 1.92
+     - 1.86
 
 .. END FIGURES power
 
@@ -283,22 +285,22 @@ the registers of both levels see the clock together.
      - FF port skew (ps)
    * - upb_top
      - core_clk
-     - 607.6
-     - 13.8
-     - 318.8
-     - 7.5
+     - 496.1
+     - 7.8
+     - 307.6
+     - 9.5
    * - upb_top
      - cfg_clk
-     - 587.7
-     - 1.4
-     - 310.3
-     - 2.7
+     - 508.4
+     - 0.6
+     - 299.2
+     - 1.2
    * - upb_tile
      - core_clk
-     - 207.8
-     - 31.1
-     - 115.3
-     - 22.9
+     - 217.0
+     - 20.9
+     - 111.5
+     - 16.8
 
 .. END FIGURES clocks
 
@@ -352,39 +354,39 @@ inverted output, so a chain with an odd number of inversions returns its input i
    * - 0
      - scan_in[0], scan_out[0]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 1
      - scan_in[1], scan_out[1]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 2
      - scan_in[2], scan_out[2]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 3
      - scan_in[3], scan_out[3]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 4
      - scan_in[4], scan_out[4]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 5
      - scan_in[5], scan_out[5]
      - core_clk
-     - 4968
+     - 5132
      - true
-     - 24.8
+     - 25.7
    * - 6
      - scan_in[6], scan_out[6]
      - core_clk
@@ -487,15 +489,15 @@ these by the spread of the port registers around the mean.
      - sign-off setup (ps)
      - sign-off hold (ps)
    * - SS
-     - +5.0
-     - +29.9
-     - +7.3
-     - +27.5
+     - +15.3
+     - +35.3
+     - +20.5
+     - +35.4
    * - FF
-     - +187.5
-     - +10.9
-     - +188.4
-     - +7.9
+     - +158.1
+     - +10.5
+     - +169.9
+     - +11.5
 
 .. END FIGURES package
 
@@ -524,376 +526,376 @@ the table gives the one that binds in flat timing.
      - FF flat - view
    * - nd_tvalid
      - setup
-     - -150.0
-     - -148.8
-     - +1.2
-     - -109.2
-     - -109.0
-     - +0.2
+     - -177.2
+     - -178.6
+     - -1.4
+     - -154.6
+     - -155.9
+     - -1.3
    * - nd_tvalid
      - hold
-     - 312.1
-     - 311.0
-     - -1.2
-     - 184.9
-     - 184.8
-     - -0.1
-   * - nd_tdata[0]
-     - setup
-     - -140.6
-     - -139.5
-     - +1.2
-     - -107.0
-     - -106.7
-     - +0.3
-   * - nd_tdata[0]
-     - hold
-     - 315.2
-     - 313.9
-     - -1.3
-     - 180.2
-     - 179.8
-     - -0.3
-   * - nd_tdata[127]
-     - setup
-     - -138.4
-     - -137.3
-     - +1.1
-     - -105.8
-     - -105.5
-     - +0.3
-   * - nd_tdata[127]
-     - hold
-     - 309.6
-     - 308.4
-     - -1.2
-     - 180.8
-     - 180.5
-     - -0.3
-   * - nd_tuser[8]
-     - setup
-     - -155.1
-     - -154.3
-     - +0.7
-     - -111.5
-     - -111.2
-     - +0.3
-   * - nd_tuser[8]
-     - hold
-     - 320.0
-     - 318.7
-     - -1.2
-     - 185.6
-     - 185.3
-     - -0.4
-   * - nd_credit
-     - clock to output, late
-     - 750.5
-     - 786.6
-     - +36.1
-     - 386.5
-     - 405.3
-     - +18.8
-   * - nd_credit
-     - clock to output, early
-     - 715.8
-     - 678.9
-     - -36.9
-     - 372.7
-     - 353.8
-     - -18.9
-   * - nd_rel_valid
-     - clock to output, late
-     - 858.9
-     - 900.3
-     - +41.4
-     - 441.2
-     - 462.8
-     - +21.6
-   * - nd_rel_valid
-     - clock to output, early
-     - 816.1
-     - 774.5
-     - -41.5
-     - 426.2
-     - 404.9
-     - -21.4
-   * - nd_rel_slot[8]
-     - clock to output, late
-     - 832.4
-     - 872.9
-     - +40.5
-     - 439.7
-     - 461.3
-     - +21.6
-   * - nd_rel_slot[8]
-     - clock to output, early
-     - 787.4
-     - 747.1
-     - -40.3
-     - 424.5
-     - 403.0
-     - -21.4
-   * - pt_tvalid
-     - setup
-     - -168.0
-     - -166.6
-     - +1.3
-     - -114.7
-     - -114.4
-     - +0.3
-   * - pt_tvalid
-     - hold
-     - 322.8
-     - 321.7
-     - -1.2
-     - 188.8
-     - 188.7
-     - -0.1
-   * - pt_tdata[127]
-     - setup
-     - -132.5
-     - -131.8
-     - +0.7
-     - -104.8
-     - -104.6
-     - +0.2
-   * - pt_tdata[127]
-     - hold
-     - 304.0
-     - 302.8
-     - -1.2
-     - 180.9
-     - 180.6
-     - -0.3
-   * - pt_tlast
-     - setup
-     - -133.6
-     - -132.6
-     - +1.0
-     - -105.0
-     - -104.7
-     - +0.3
-   * - pt_tlast
-     - hold
-     - 305.3
-     - 304.0
-     - -1.2
-     - 180.9
-     - 180.5
-     - -0.4
-   * - pt_credit
-     - clock to output, late
-     - 761.8
-     - 798.4
-     - +36.6
-     - 392.6
-     - 411.5
-     - +18.9
-   * - pt_credit
-     - clock to output, early
-     - 733.6
-     - 695.8
-     - -37.8
-     - 378.6
-     - 359.4
-     - -19.3
-   * - rs_tready
-     - setup
-     - -204.2
-     - -203.3
-     - +0.9
-     - -104.4
-     - -104.1
-     - +0.3
-   * - rs_tready
-     - hold
-     - 431.6
-     - 430.3
-     - -1.3
-     - 223.4
-     - 223.0
-     - -0.4
-   * - rs_tvalid
-     - clock to output, late
-     - 764.0
-     - 800.4
-     - +36.4
-     - 398.4
-     - 417.6
-     - +19.2
-   * - rs_tvalid
-     - clock to output, early
-     - 721.7
-     - 684.5
-     - -37.1
-     - 383.4
-     - 363.9
-     - -19.4
-   * - rs_tdata[0]
-     - clock to output, late
-     - 751.7
-     - 788.0
-     - +36.4
-     - 392.2
-     - 411.4
-     - +19.2
-   * - rs_tdata[0]
-     - clock to output, early
-     - 710.6
-     - 674.5
-     - -36.1
-     - 377.5
-     - 358.5
-     - -19.0
-   * - rs_tdata[127]
-     - clock to output, late
-     - 739.8
-     - 775.3
-     - +35.5
-     - 387.9
-     - 406.8
-     - +18.9
-   * - rs_tdata[127]
-     - clock to output, early
-     - 701.8
-     - 666.0
-     - -35.7
-     - 373.6
-     - 354.9
-     - -18.7
-   * - rs_tlast
-     - clock to output, late
-     - 761.5
-     - 797.7
-     - +36.2
-     - 396.0
-     - 415.1
-     - +19.2
-   * - rs_tlast
-     - clock to output, early
-     - 721.2
-     - 684.3
-     - -36.8
-     - 381.8
-     - 362.4
-     - -19.3
-   * - axil_awvalid
-     - setup
-     - -335.8
-     - -335.5
-     - +0.3
-     - -184.3
-     - -183.4
-     - +0.9
-   * - axil_awvalid
-     - hold
-     - 505.7
-     - 505.2
-     - -0.5
-     - 266.9
-     - 266.8
-     - -0.2
-   * - axil_wdata[31]
-     - setup
-     - -334.1
-     - -332.6
+     - 294.7
+     - 296.2
      - +1.5
-     - -182.2
-     - -181.2
-     - +1.0
+     - 224.2
+     - 225.7
+     - +1.4
+   * - nd_tdata[0]
+     - setup
+     - -169.8
+     - -171.1
+     - -1.3
+     - -157.3
+     - -158.3
+     - -1.0
+   * - nd_tdata[0]
+     - hold
+     - 297.1
+     - 298.4
+     - +1.3
+     - 224.9
+     - 226.0
+     - +1.1
+   * - nd_tdata[127]
+     - setup
+     - -174.5
+     - -175.1
+     - -0.7
+     - -157.6
+     - -158.6
+     - -1.0
+   * - nd_tdata[127]
+     - hold
+     - 296.6
+     - 297.9
+     - +1.3
+     - 225.6
+     - 226.6
+     - +1.1
+   * - nd_tuser[8]
+     - setup
+     - -176.2
+     - -176.9
+     - -0.7
+     - -159.0
+     - -159.9
+     - -0.9
+   * - nd_tuser[8]
+     - hold
+     - 298.9
+     - 300.2
+     - +1.2
+     - 226.8
+     - 228.0
+     - +1.2
+   * - nd_credit
+     - clock to output, late
+     - 666.1
+     - 700.0
+     - +33.8
+     - 387.9
+     - 407.8
+     - +19.9
+   * - nd_credit
+     - clock to output, early
+     - 639.2
+     - 608.3
+     - -30.9
+     - 374.6
+     - 357.1
+     - -17.5
+   * - nd_rel_valid
+     - clock to output, late
+     - 759.9
+     - 798.1
+     - +38.2
+     - 433.6
+     - 455.9
+     - +22.3
+   * - nd_rel_valid
+     - clock to output, early
+     - 718.8
+     - 684.3
+     - -34.5
+     - 417.1
+     - 397.5
+     - -19.6
+   * - nd_rel_slot[8]
+     - clock to output, late
+     - 669.6
+     - 703.8
+     - +34.1
+     - 393.8
+     - 414.3
+     - +20.5
+   * - nd_rel_slot[8]
+     - clock to output, early
+     - 635.9
+     - 605.2
+     - -30.7
+     - 378.5
+     - 361.1
+     - -17.4
+   * - pt_tvalid
+     - setup
+     - -179.3
+     - -180.7
+     - -1.4
+     - -156.9
+     - -158.0
+     - -1.2
+   * - pt_tvalid
+     - hold
+     - 298.0
+     - 299.6
+     - +1.6
+     - 225.9
+     - 227.3
+     - +1.3
+   * - pt_tdata[127]
+     - setup
+     - -208.8
+     - -209.6
+     - -0.7
+     - -170.6
+     - -171.7
+     - -1.2
+   * - pt_tdata[127]
+     - hold
+     - 327.9
+     - 329.2
+     - +1.3
+     - 236.4
+     - 237.5
+     - +1.1
+   * - pt_tlast
+     - setup
+     - -201.3
+     - -201.9
+     - -0.7
+     - -165.0
+     - -166.1
+     - -1.1
+   * - pt_tlast
+     - hold
+     - 316.1
+     - 317.4
+     - +1.3
+     - 233.7
+     - 234.9
+     - +1.2
+   * - pt_credit
+     - clock to output, late
+     - 655.3
+     - 688.3
+     - +33.0
+     - 382.6
+     - 402.3
+     - +19.7
+   * - pt_credit
+     - clock to output, early
+     - 620.0
+     - 590.1
+     - -29.9
+     - 369.1
+     - 352.0
+     - -17.2
+   * - rs_tready
+     - setup
+     - -125.5
+     - -126.2
+     - -0.8
+     - -105.6
+     - -106.6
+     - -1.0
+   * - rs_tready
+     - hold
+     - 346.6
+     - 347.8
+     - +1.2
+     - 228.7
+     - 229.7
+     - +1.1
+   * - rs_tvalid
+     - clock to output, late
+     - 666.2
+     - 700.1
+     - +33.8
+     - 393.2
+     - 413.5
+     - +20.3
+   * - rs_tvalid
+     - clock to output, early
+     - 628.1
+     - 598.0
+     - -30.1
+     - 377.9
+     - 360.4
+     - -17.5
+   * - rs_tdata[0]
+     - clock to output, late
+     - 650.3
+     - 683.7
+     - +33.4
+     - 394.0
+     - 414.6
+     - +20.6
+   * - rs_tdata[0]
+     - clock to output, early
+     - 612.0
+     - 583.0
+     - -29.0
+     - 379.7
+     - 362.1
+     - -17.7
+   * - rs_tdata[127]
+     - clock to output, late
+     - 642.3
+     - 675.4
+     - +33.1
+     - 382.2
+     - 402.4
+     - +20.2
+   * - rs_tdata[127]
+     - clock to output, early
+     - 605.5
+     - 576.4
+     - -29.1
+     - 368.5
+     - 351.6
+     - -16.9
+   * - rs_tlast
+     - clock to output, late
+     - 639.3
+     - 671.6
+     - +32.3
+     - 376.7
+     - 396.4
+     - +19.7
+   * - rs_tlast
+     - clock to output, early
+     - 603.6
+     - 574.8
+     - -28.8
+     - 363.4
+     - 346.7
+     - -16.8
+   * - axil_awvalid
+     - setup
+     - -197.5
+     - -199.9
+     - -2.4
+     - -148.2
+     - -149.8
+     - -1.6
+   * - axil_awvalid
+     - hold
+     - 341.6
+     - 344.8
+     - +3.2
+     - 223.7
+     - 226.0
+     - +2.3
+   * - axil_wdata[31]
+     - setup
+     - -225.5
+     - -227.4
+     - -1.9
+     - -157.4
+     - -157.6
+     - -0.3
    * - axil_wdata[31]
      - hold
-     - 479.6
-     - 478.7
-     - -0.9
-     - 253.9
-     - 253.3
-     - -0.6
+     - 347.5
+     - 349.3
+     - +1.7
+     - 223.7
+     - 224.8
+     - +1.1
    * - axil_araddr[0]
      - setup
-     - -351.4
-     - -350.7
-     - +0.7
-     - -193.7
-     - -193.2
-     - +0.6
+     - -246.9
+     - -246.7
+     - +0.2
+     - -167.5
+     - -167.4
+     - +0.2
    * - axil_araddr[0]
      - hold
-     - 477.2
-     - 476.5
-     - -0.7
-     - 256.9
-     - 256.7
-     - -0.3
+     - 363.1
+     - 363.7
+     - +0.6
+     - 228.1
+     - 228.3
+     - +0.1
    * - axil_arready
      - clock to output, late
-     - 884.0
-     - 927.1
-     - +43.1
-     - 455.1
-     - 477.2
-     - +22.2
+     - 779.2
+     - 819.4
+     - +40.2
+     - 434.4
+     - 457.1
+     - +22.7
    * - axil_arready
      - clock to output, early
-     - 823.7
-     - 781.9
-     - -41.8
-     - 431.9
-     - 410.0
-     - -21.9
+     - 722.7
+     - 688.8
+     - -33.9
+     - 412.8
+     - 393.3
+     - -19.5
    * - axil_rdata[31]
      - clock to output, late
-     - 742.6
-     - 778.5
-     - +35.9
-     - 388.9
-     - 407.6
-     - +18.8
+     - 675.3
+     - 710.0
+     - +34.7
+     - 383.4
+     - 403.6
+     - +20.1
    * - axil_rdata[31]
      - clock to output, early
-     - 707.8
-     - 671.6
-     - -36.2
-     - 375.7
-     - 356.6
-     - -19.1
+     - 641.4
+     - 610.9
+     - -30.5
+     - 372.1
+     - 354.7
+     - -17.4
    * - axil_bvalid
      - clock to output, late
-     - 768.7
-     - 805.8
-     - +37.1
-     - 395.6
-     - 414.7
-     - +19.1
+     - 667.6
+     - 701.9
+     - +34.3
+     - 377.5
+     - 397.3
+     - +19.8
    * - axil_bvalid
      - clock to output, early
-     - 730.3
-     - 693.2
-     - -37.1
-     - 381.4
-     - 362.1
-     - -19.3
+     - 634.6
+     - 604.1
+     - -30.5
+     - 364.6
+     - 347.8
+     - -16.8
    * - irq
      - clock to output, late
-     - 743.5
-     - 779.6
-     - +36.1
-     - 387.4
-     - 406.1
-     - +18.7
+     - 658.9
+     - 692.7
+     - +33.8
+     - 376.2
+     - 396.0
+     - +19.8
    * - irq
      - clock to output, early
-     - 713.7
-     - 677.3
-     - -36.4
-     - 375.7
-     - 356.5
-     - -19.1
+     - 629.4
+     - 599.4
+     - -30.0
+     - 365.5
+     - 348.4
+     - -17.1
 
-Figures in ps, from the layout of top_route_16.
-Flat timing less the view is -1.3 to +1.5 ps on the inputs' arcs.
-With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is -1.9 to -0.0 ps on the outputs.
+Figures in ps, from the layout of top_route_33.
+Flat timing less the view is -2.4 to +3.2 ps on the inputs' arcs.
+With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is +0.2 to +2.2 ps on the outputs.
 
 .. END FIGURES correlation
 
@@ -929,11 +931,9 @@ The open rows of the pending list (signoff/pending), none of which stopped the s
    * - row
      - figure and cause
    * - flow_upb_tile_place_setup
-     - -105.4 ps at placement (tile_route_4), TNS -505.4 ps: sequencer program counter to its microword register, before any timing repair, with the sequencer's cells padded apart to clear global routing; -72.1 ps in tile_route_2 without the padding; setup meets after the tree and its repair
-   * - flow_upb_top_place_setup
-     - -22.6 ps at placement (top_route_15 and top_route_16), TNS -39.3 ps, before the tree and any repair; within the specification's bar of -43 ps, and listed because the placement check fails on any negative slack; -0.9 ps in top_route_12, -250.0 ps in top_route_3
+     - -7.0 ps at placement (tile_route_6), TNS -7.9 ps: the sequencer's microprogram read into next_word[28], before any timing repair; within the specification's bar of -43 ps, and listed because the placement check fails on any negative slack; -39.5 ps in tile_route_5 on the port 5 read register, -105.4 ps in tile_route_4 on the sequencer's microprogram read
    * - flow_upb_top_grt_overflow
-     - 3 tracks on 3 gcell edges after the last global route (top_route_16), two in the band just above tile 2's port edge and one at the die's south edge; 2 in top_route_15, 1 in top_route_12, 4 in top_route_10, 8 with soft blockages at the channel mouths (top_route_11), none in top_route_8; detailed routing ends with no violation
+     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle (runs/top_route_27.rst)
 
 .. END FIGURES pending
 

@@ -10,54 +10,54 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: release 1.0 (commit 0d55b69). The tile is signed off; the top is not.**
-A clean clone of 0d55b69 ran `make signoff` (runs/release_1.rst). The tile passes (SIGNOFF PASS,
-27 checks, layout tile_route_5, setup +11.7 ps, hold +11.1 ps, IR drop VDD 0.54% and VSS 0.41%
-against 0.6%). The top fails two checks (28 passed, layout top_route_26): hold in shift mode at
-SS is 7.2 ps short on axil_wdata[26] into the register block, and levels failed because the two
-runs went side by side (now sequential again). The own checks pass on these layouts, make equiv aside (not run). Its setup is +40.9 ps, IR drop VDD 1.32% and VSS
-1.62% against 2.4%, power 133.3 mW. The rows of the table below that name top_route_16 or
-tile_route_4 are from the previous layouts and were not brought to these runs.
+**Status: release 1.0. Both levels are signed off.**
+A clean clone of the release commit, whose message begins "Release 1.0", ran `make signoff` (runs/release_2.rst): SIGNOFF PASS for
+upb_tile (27 checks, layout tile_route_6) and for upb_top (30 checks, layout top_route_33), in
+both modes at SS, TT and FF, and every own check passed, listed misses aside. `signoff run
+--release` fails at both levels, as it must while signoff/pending has rows: the tile's
+placement slack (-7.0 ps, within the specification's bar of -43 ps) and the top's global-route
+overflow (2 tracks, cleared by detailed routing). The figures below come from that run unless
+a row names another.
 
-Since the previous layouts: each register-file entry has three write sources, the sequencer reads
-its microprogram a cycle ahead (tile placement -39.5 ps against -105.4 ps), the top is 381.9 x
-293.8 um (1.30:1, 112,183 um2) with 11.88 um channels (doc/plan.rst, Top outline), the top's
-global routing ends with no overflow (top_route_26), its hold buffers take 4.0% of its cell
-area against 15.5% of its cells (runs/top_hold_1.rst), and the hand-off views are built by
-`make handoff` and committed in views/ (doc/integration.rst, whose tables still show
-top_route_16). Open: the top's shift-mode hold miss, the tile's global routing (6 tracks over in
-the register file, tile_route_5), the surviving mutants (not worked), the independent review's
-open rows (doc/design_review.rst), and the release bars (`signoff run --release` not run).
+Since release_1 (0d55b69, whose top failed one shift-mode hold path): the tile's register file
+leaves a strap channel between its entry columns, so the tile's global routing ends with no
+overflow and its placement reads -7.0 ps (runs/tile_grt_4.rst); the top's routed hold repair
+takes shift mode's check on the AXI4-Lite inputs, traced to the cfg_clk port wire's coupling
+that the router's extraction misses, and global placement takes the port edges' capacity cut
+(runs/top_route_27.rst); the shared write port's rules are asserted in upb_tile; every
+surviving mutant has a killing test or a written reason (doc/plan.rst, Verification); and the
+top's drc was drawn four more times (runs/release_2.rst).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +29.4 ps, hold +9.8 ps | tile_route_4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; setup +7.3 ps, hold +7.9 ps | top_route_16 |
-| setup at placement, tile | WNS no worse than -43 ps | -105.4 ps before the tree, on the sequencer's own path (-72.1 ps in tile_route_2, +25.6 ps in tile_place_11) | tile_route_4 |
-| setup at placement, top | WNS no worse than -43 ps | -22.6 ps, TNS -39.3 ps (-0.9 ps in top_route_12, -250.0 ps in top_route_3) | top_route_16 |
-| setup, routed top, the flow's extraction | 851 ps | +11.9 ps, hold +10.3 ps after the ECO (+1.4 ps in top_route_15, which sign-off read at -4.3 ps) | top_route_16 |
-| flat timing, top with all tiles' parasitics | no negative slack | SS setup +11.8 ps, hold +29.9 ps; FF setup +191.3 ps, hold +10.9 ps | make flat-timing, top_route_16 |
-| tile retires an eight-child node or full leaf | 256 cycles (budget 224) | 237 (eight-child node), 212 (full leaf) | upb_tile_tb, test=workload |
-| sustained rate, node interval x tiles | 256 cycles | 19.0 x 12 = 228 | upb_top_tb, test=workload |
+| sign-off, tile, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +17.5 ps, hold +7.3 ps | tile_route_6 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +20.5 ps, hold +11.5 ps | top_route_33 |
+| setup at placement, tile | WNS no worse than -43 ps | -7.0 ps, TNS -7.9 ps, on the sequencer's microprogram read (listed: the check fails on any negative slack) | tile_route_6 |
+| setup at placement, top | WNS no worse than -43 ps | 0.0 ps | top_route_33 |
+| flat timing, top with all tiles' parasitics | no negative slack | SS setup +15.4 ps, hold +35.3 ps; FF setup +158.1 ps, hold +10.5 ps | make flat-timing, top_route_33 |
+| tile retires an eight-child node or full leaf | 256 cycles | 237 | sign-off goals, upb_tile_tb test=workload |
+| sustained rate, node interval x tiles | 256 cycles | 19 x 12 = 228 | sign-off goals, upb_top_tb test=workload |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.7% | sign-off coverage |
+| mutants, all and control | 85% and 70% | tile 96.7% and 85%, top 96.7% and 95% | sign-off mutants |
 | tiles | 7 to 12 | 12 | upb_pkg |
-| cells | about 24,000 a tile, 28,000 top | 15,146 a tile, 64,716 top (synthesized); 17,833 a tile and 89,695 top cells routed, 13,940 of the top's hold buffers | synthesis, tile_route_4, top_route_16 |
-| tile starting utilization | 64% | 64% (70.5% of cell area routed) | tile_route_4 |
-| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 366.8 x 300.8 um (1.22:1), 40 x 40 um, 10 um | floorplan check |
+| cells | about 320,000 placed | 287,575 placed: 17,197 a tile and 81,211 in the top | sign-off placement |
+| die area | at most 3,750 um2 a tile, 115,000 um2 the top | 3,589.2 um2 (42.3 x 84.8 um), 112,183 um2 (381.9 x 293.8 um) | sign-off goals |
+| tile starting utilization | 64% | 64% (70.8% of the core routed) | tile_route_6 |
+| outline, keep-out, channels | about 1.3:1, 40 x 40 um north-east, channels at most 12 um | 1.30:1, 40 x 40 um, 11.81 to 11.95 um | floorplan check |
 | pin sides | streams west, results east, AXI4-Lite south | as required | floorplan check |
 | signal layers | tile M6, top M7, M8/M9 power only | as required, routed | sign-off routing |
-| SLVT share | at most 35% | 7.2% tile, 7.0% top | target check, routed |
-| hold buffers | under 7% of tile cell area | 3.48% | target check, tile_route_4 |
-| register file | one region, pipes beside it | one fence, pipes west and east | target check |
-| register-file read net | at most 35 um | 24.3 um routed | target check, tile_route_4 |
-| routing tracks over macro columns | crossing nets within tracks | fullest layer at 35% (M6 over node store macro 3), nothing over the 256x128 macros | track check, top_route_16 |
-| static IR drop | 0.6% tile, 2.4% top | tile passes; top passes | sign-off ir |
-| global routing overflow | none before detailed routing | tile none; top 3 tracks on 3 gcell edges (missed; 2 in top_route_15, 1 in top_route_12, none in top_route_8) | overflow check, tile_route_4, top_route_16 |
-| RTL freeze | named commit | 02c2df4, assertions changed since (RTL of record 2fd992e) | doc/plan.rst, runs/freeze.rst |
-| equivalence, routed netlists against the RTL | proven | both levels proven | make equiv, tile_route_4, top_route_16 |
-| testbenches | pass | both pass, mutants pass their bars at both levels | sign-off function checks |
+| SLVT share | at most 35% | tile 7.03%, top 3.31% | target check |
+| hold buffers | under 7% of tile cell area | 3.63% | target check |
+| register file | one region, pipes beside it | one fence of 29.3 x 51.8 um, pipes west and east (doc/plan.rst, Tile, as built) | target check |
+| register-file read net | at most 35 um | 30.0 um routed | target check |
+| routing tracks over macro columns | crossing nets within tracks | fullest layer at 36% (M6 over node store macro 3), nothing over the 256x128 macros | track check |
+| static IR drop | 0.6% tile, 2.4% top, each rail | tile VDD 0.47%, VSS 0.42%; top VDD 1.32%, VSS 1.63% | sign-off ir |
+| power at the workload | | tile 6.87 mW; top 216.3 mW, of which the SRAMs are counted twice (47.2 mW from their views and 50 mW assumed) | sign-off power |
+| global routing overflow | none before detailed routing | tile none; top 2 tracks on 2 edges (listed) | overflow check |
+| equivalence, routed netlists against the RTL | proven | both levels proven | make equiv |
+| RTL freeze | named commit | 02c2df4, with the changes of runs/freeze.rst | doc/plan.rst, runs/freeze.rst |
 
 ## What is closed and what is open
 
@@ -65,60 +65,57 @@ Closed:
 
 * The specification (doc/interface.rst, doc/plan.rst, doc/schedule.rst), the protocol models
   (doc/protocol_model.rst) and the review table (doc/design_review.rst).
-* The RTL of both levels at full size, the reference model and its float32 cross-check, both
-  testbenches with their mutant runs and coverage, the unit tests.
-* The tile from RTL to GDS: scan, clock tree, global routing with no overflow, routing with no
-  violations, an ECO after routing, fill cells, merged GDS, its views for the top (LEF, Liberty
-  at SS, FF and TT, each written in a session of its own) and a passing whole sign-off run in
-  both modes and at both corners.
-* The top from RTL to a routed, merged GDS with no router violations, its clock trees balanced
-  against the tiles and against each other, and the SRAMs on the register tree.
+* The RTL of both levels, the reference model and its float32 cross-check, both testbenches
+  with their mutant runs and coverage, and the unit tests.
+* Both levels from RTL to GDS, each signed off by one whole run of the sign-off command from a
+  clean clone, with the tile's views for the top written one corner a session.
+* The hand-off views (views/, build/handoff/) and the integration notes (doc/integration.rst).
 * Own checks, each seen to fail on a bad input: scan shift through every chain of the routed
   netlists, the four-state reset check, flat timing across the levels, equivalence of the
   routed netlists, the tracks over each macro column, the bump block of the top's power
   sources, the floorplan, SLVT, hold-buffer and register-file targets, the overflow left by
-  global routing, and the pin metal of the tile's abstract.
+  global routing, the pin metal of the tile's abstract and the hand-off arcs.
 
 Open, each listed in signoff/pending with its figure:
 
-* Setup at placement misses the specification's bar of -43 ps in the tile (-105.4 ps, on the
-  sequencer's path from its program counter to its microword register, before the tree and
-  any repair). The sequencer's cells are padded apart so that global routing ends without
-  overflow; tile_route_2, without the padding, read -72.1 ps on another path. The tile meets setup at
-  sign-off (+29.4 ps). The top reads -22.6 ps, within the bar, and is listed because the
-  placement check fails on any negative slack.
-* The top's global routing ends 3 tracks over on 3 edges, two in the band just above tile 2's
-  port edge and one at the die's south edge, against the rule of none before detailed routing. Detailed routing
-  clears them with no violations. Soft blockages at the channel mouths made it worse
-  (runs/top_route_11.rst). Attempts: layer adjustments (top_route_5), the M5 closure over the
-  tiles (top_route_10), the mouth blockages; the spot above tile 2, over since top_route_12,
-  was not traced further.
-Known weaknesses: a few mutants survive at each level (listed in the sign-off reports); the
-unit tests of the crossbar and the registers run in Verilator because the team simulator did
-not serve for them (tools/README.rst); two SRAMs in the west strip find no ungated clock net
-within 88 um and hang one buffer higher in the tree to make up for the wire; useful skew in
-the top's tree was tried once without a visible effect and is not used; hold buffers are 15%
-of the top's cells, most of them on the crossbar's data and scan inputs, and were not traced
-further. The tile's abstract carries no cut shapes, so the top keeps M4 off the tiles' port
-edges to stay clear of the tiles' V4 under their pins; the top's drc sample covers 230 of
-1,147 windows. Sign-off read the top's setup 5.7 ps below the flow's extraction in
-top_route_15, so the top's ECO keeps a 10 ps setup margin.
+* The tile's setup at placement reads -7.0 ps before the tree, within the specification's bar
+  of -43 ps. It is listed because the placement check fails on any negative slack, which is
+  stricter than the specification.
+* The top's global routing ends 2 tracks over on 2 gcell edges at the mouth of the channel
+  between tiles 2 and 3, where every edge has free tracks and detailed routing ends with no
+  violation. Three attempts did not clear it (runs/top_route_27.rst).
+
+Known weaknesses:
+
+* The router's extraction reads the cfg_clk port wire 4.4 fF lighter than sign-off, so the
+  AXI4-Lite inputs carry 30 ps of extra hold in the routed repair, and other paths between the
+  two clocks keep only the repair's margin against that gap.
+* The top's power counts the SRAMs twice, once by their views and once by the plan's assumed
+  figures. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+* Six mutants are equivalent by a written argument that the mutant check's own proof did not
+  decide (doc/plan.rst, Verification). The multiplier's surviving mutant is killed by the
+  committed seeds, but only by 7 of 10 seeds tried.
+* The unit tests of the crossbar and the registers run in Verilator, because the team
+  simulator did not serve for them (tools/README.rst).
+* The tile's abstract carries no cut shapes, so the top keeps M4 off the tiles' port edges.
+* ASAP7 has no LVS deck with device extraction, and the drc check samples windows
+  (runs/release_2.rst gives the windows drawn).
 
 ## Building and testing
 
 The test command is `make test` (CI runs it through `.ci/run`). It runs the sign-off
-command's function checks (lock, design, bench, coverage, mutants, goals) for both levels, the
+command's function checks (lock, design, bench, coverage, mutants, placement, goals) for both levels after the layouts, the
 unit tests (with the cases of the abstract's pin script and of the overflow reader), a rebuild
 of the generated microprogram and the four-state reset check, takes both
 levels through the flow to their GDS (`make layouts`), and runs early sign-off on both placed
 DEFs, the placement slack check, the global-route overflow check, the floorplan check, the
 scan shift check on the routed netlists, the target and track checks, the bump check, the equivalence proof of both routed
 netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
-A clean clone of commit 731fb99 passed it in 37 minutes on this machine. A clean clone of
-commit 420499c passed its layout and own-check targets, without the function checks.
+CI passed it on a clean clone of commit a0dc54c in 37 minutes on this machine.
 
-`make signoff` rebuilds both levels, runs the whole sign-off of each, one at a time, and then
-every own check. The sign-off command (`signoff`, version 1.6d on this machine) is the
+`make signoff` rebuilds both levels and the hand-off, runs the whole sign-off of each, one at a
+time, and then every own check (79 minutes on this machine in the release candidate's run). The
+sign-off command (`signoff`, version 1.6d on this machine) is the
 project's sign-off; only its SIGNOFF PASS signs a level off.
 
 Other targets:
@@ -129,7 +126,9 @@ Other targets:
   rebuild a level up to a stage, from a database saved after each stage.
 * `make pictures` draws the layout pictures in doc/img from the routed DEFs.
 * `make handoff` builds the views for the chip's integration in build/handoff (GDS, LEF,
-  Liberty at SS and FF, netlists, SPEF and the SDC of each mode) and checks every port's arcs;
+  Liberty at SS and FF, netlists of both levels, SPEF of both levels and the SDC of each mode),
+  checks every port's arcs and routes onto the abstract in a test die. The LEF and both Liberty
+  files are committed in views/ and held equal to the flow's by sign-off's rebuilt check;
   `make views`, `make correlation` and `make integration-doc` refresh the committed views, the
   comparison with flat timing and the tables of doc/integration.rst.
 
