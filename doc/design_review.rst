@@ -148,7 +148,7 @@ Closure review
 
 Both levels had passed a whole sign-off run (tile_route_4, top_route_16) when the hand-off was
 read as a block owner's would be. The findings that changed the plan or the flow are C-1 to
-C-5. C-1 and C-3 changed the architecture, and the changed plan was reviewed by a reviewer who
+C-7. C-1 and C-3 changed the architecture, and the changed plan was reviewed by a reviewer who
 had no part in either change and saw only the requirements and the plan. Its findings follow as
 F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
 
@@ -177,7 +177,8 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - medium
      - The microprogram is read one cycle ahead into a prefetch register, and the interlock's
        pair decode is registered beside the microword. Schedule and ports are unchanged.
-     - make upb_tile-timing, -20.9 ps (tile_place_12); make schedule-check; every tile run
+     - make upb_tile-timing, -20.9 ps (tile_place_12) and -7.0 ps (tile_route_6); make
+       schedule-check; every tile run
    * - C-3
      - The top was 1.22:1 against about 1.3:1, and the floorplan check accepted 1.2 to 1.45.
      - medium
@@ -191,9 +192,10 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - low
      - Horizontal layers get no capacity in the gcell row on each port edge, where the
        broadcast buses ran from tile to tile, and the M5 straps end 1 um short of the port
-       edges. The crossbar's lowest rows above tile 2 still end a few tracks over, listed in
-       signoff/pending after four attempts.
-     - make overflow-check; runs/top_route_17.rst
+       edges. Global placement takes the same cut (top_route_33). Two tracks stay over at the
+       mouth of the channel between tiles 2 and 3, listed in signoff/pending after three more
+       attempts.
+     - make overflow-check; runs/top_route_17.rst, runs/top_route_27.rst
    * - C-5
      - Hold buffers were 15.5% of the top's cells (top_route_16), never classified.
      - medium
@@ -201,6 +203,23 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        and the tree's and global route's estimates now follow the extraction rules, so that
        hold repair no longer pads paths that meet once routed.
      - make hold-classes; runs/top_hold_1.rst
+   * - C-6
+     - With three write sources the write logic left room west of the entry columns, read
+       multiplexer leaves moved in, and the tile's global routing ended 6 tracks over at the
+       first column (tile_route_5).
+     - low
+     - The strip west of the columns is sized for the write logic alone, and an M5 strap pair
+       stands in a blocked channel between the second and third columns, with the grid's pairs
+       4.8 um apart so that none lies within a gcell of a column (doc/plan.rst, Tile).
+     - make overflow-check; runs/tile_grt_4.rst; tile_route_6 sign-off, IR drop 0.47%
+   * - C-7
+     - Shift mode clocks the AXI4-Lite ports with core_clk, which the layout never timed, and
+       axil_wdata[26] missed hold by 7.2 ps at SS (release run of 0d55b69). The router's
+       extraction reads the cfg_clk port wire 4.4 fF lighter than sign-off.
+     - medium
+     - The routed top's hold repair takes shift mode's check on those ports, with 30 ps in hand
+       on the inputs (constraints/upb_top.eco.sdc).
+     - top_route_33 sign-off, hold +11.5 ps; runs/top_route_27.rst
    * - F1-R1
      - Whether the requirements fix the number of write ports.
      - none
