@@ -70,12 +70,12 @@ tile_grt_6,worktree,upb_tile,global route,13.7,0.0,,22 tracks,,2552.7,
 tile_grt_7,worktree,upb_tile,global route,33.0,0.0,,8 tracks,,2541.8,
 tile_grt_8,worktree,upb_tile,global route,-116.2,-271.0,,1 track,,2535.5,
 tile_grt_9,3cda019,upb_tile,sign-off,14.0,0.0,10.8,0 tracks,0,2559.4,
-tile_route_6,8bad78a,upb_tile,sign-off,17.5,0.0,7.3,0 tracks,0,2544.2,
+tile_route_6,8bad78a,upb_tile,sign-off,17.5,0.0,7.3,0 tracks,0,2517.9,17197
 top_route_27,71db120,upb_top,route,23.8,0.0,14.5,3 tracks,,,
 top_route_28,880778b,upb_top,route,40.9,0.0,-7.2,0 tracks,,,
 top_route_29,worktree,upb_top,global route,-17.7,-17.7,,3 tracks,,,
 top_route_30,worktree,upb_top,global route,,,,8 tracks,,,
 top_route_31,4c13ba9,upb_top,route,44.5,0.0,12.6,7 tracks,,,
 top_route_32,worktree,upb_top,global route,-44.7,-329.3,,6 tracks,,,
-top_route_33,9371a6b,upb_top,route,15.5,0.0,12.7,2 tracks,0,,81211
+top_route_33,9371a6b,upb_top,sign-off,20.5,0.0,11.5,2 tracks,0,12205.4,81211
 top_route_34,worktree,upb_top,global route,-28.4,-102.7,,4 tracks,,,
