@@ -908,8 +908,9 @@ Derated as the point above asks, they agree with flat timing.
 What was not checked
 --------------------
 
-* The DRC deck ran on 230 of the top's 1,147 windows and 36 of the tile's 45, drawn at random.
-  The rest of the die was not checked against the deck.
+* The DRC deck ran on 234 of the top's 1,170 windows in each draw, and five draws (the default
+  and four seeds) covered about 439 of them, all clean (runs/release_2.rst). It ran on 36 of the
+  tile's 45 windows. The rest of the die was not checked against the deck.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, with no
   device extracted. The top's run took the SRAMs as their LEF pins and traced the tiles to their
   pins, and the tile's own run traced the inside of the tile.
