@@ -10,7 +10,7 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: release 1.0 is commit 8103d83. Both levels are signed off.**
+**Status: release 1.0 is commit 8103d83. Both layouts passed the whole sign-off (release candidate c413c29); the top's run with the release bars on 8103d83 is open.**
 The release record is runs/release_2.rst. A clean clone of 8103d83 ran the whole sign-off with
 the release bars (`signoff run --release`): SIGNOFF PASS for upb_tile (28 checks, layout
 tile_route_6), and for upb_top (layout top_route_33) 30 checks passed while its rebuilt check
