@@ -335,8 +335,11 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
        86% at the cut.
      - medium
      - Open: the macro row stays centred. The overflow that is left (2 tracks, top_route_33)
-       stands in the lower rows, at the mouth of the channel between tiles 2 and 3.
-     - make overflow-check
+       stands in the lower rows, at the mouth of the channel between tiles 2 and 3. With the
+       row moved up by the lower rows' share of the nets (0.54, top_route_35), global routing
+       ended 4 tracks over at other port edges and placement read -70.4 ps on the crossbar's
+       path into the node store (runs/top_route_27.rst).
+     - make overflow-check; top_route_35
    * - F3-R6
      - M6 counted without its straps, the port-edge gcell rows, and the macro row's free M6.
      - medium

@@ -79,3 +79,4 @@ top_route_31,4c13ba9,upb_top,route,44.5,0.0,12.6,7 tracks,,,
 top_route_32,worktree,upb_top,global route,-44.7,-329.3,,6 tracks,,,
 top_route_33,9371a6b,upb_top,sign-off,20.5,0.0,11.5,2 tracks,0,12205.4,81211
 top_route_34,worktree,upb_top,global route,-28.4,-102.7,,4 tracks,,,
+top_route_35,worktree,upb_top,global route,-70.4,-8866.2,,4 tracks,,,

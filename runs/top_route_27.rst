@@ -1,4 +1,4 @@
-top_route_27 to top_route_34: shift-mode hold on the AXI4-Lite inputs, and the band's rows at the port edges
+top_route_27 to top_route_35: shift-mode hold on the AXI4-Lite inputs, and the band's rows at the port edges
 ============================================================================================================
 
 The release run of 0d55b69 failed the top on one hold path in shift mode at SS, axil_wdata[26]
@@ -75,6 +75,21 @@ channel instead of at its sides (top_route_34) cleared the mouth, but the overfl
 rows above tile 2 (4 tracks). The flow keeps top_route_33's settings, and the row stays in
 signoff/pending.
 
+The node store row off centre (top_route_35)
+--------------------------------------------
+
+The plan's review found that the band's demand is not split evenly between the logic rows below
+and above the node store row, while the row stands in the band's middle (design review, F3-R5).
+On the routed top of top_route_33, scripts/band_demand.py counts at the busiest cut (x = 220 um)
+1,518 nets across the 40.5 um of rows below the row and 1,298 across the 41.7 um above it, and
+on M2, the layer that overflows, 528 against 353. top_route_35 gave the lower rows the same share
+of the band's logic height as their nets (0.54, 3.24 um more), from the floorplan on, with every
+other setting as in top_route_33. Global routing ended 4 tracks over on 4 edges, at the port edge
+rows above tiles 0 and 3 (x = 97 and 243 um, y = 85 to 89 um), and placement read -70.4 ps on
+the crossbar's path from u_xbar/blocked[10] to the node store's write data (u_xbar/ns_wdata[15]),
+which the row's move lengthened. The overflow follows the rows along the port edges, not the
+band's split, so the row stays centred.
+
 Runs
 ----
 
@@ -141,11 +156,17 @@ Runs
      - 4 tracks
      - -28.4 ps
      - not run
+   * - top_route_35
+     - as top_route_33, with the node store row 3.24 um above the band's middle
+     - tile_route_6
+     - 4 tracks
+     - -70.4 ps
+     - not run
 
 Not checked
 -----------
 
-top_route_27 to top_route_32 and top_route_34 were judged at global routing or by the slack
+top_route_27 to top_route_32, top_route_34 and top_route_35 were judged at global routing or by the slack
 check alone. Their other sign-off checks were not run. The router's extraction still reads the
 cfg_clk port wire short, and the other paths between the two clocks keep only the hold repair's
 margin against that gap.
