@@ -43,6 +43,7 @@ unit-tests:
 	$(MAKE) -C tests/fpu test COUNT=100000
 	tests/model/run.sh build/model_check
 	python3 tests/abstract/run_abstract.py
+	python3 tests/band_capacity/run_band_capacity.py
 	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
 	scripts/run_unit.sh xbar upb_xbar_tb tests/xbar/files.f "^BENCH PASS" \

@@ -343,8 +343,10 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
    * - F3-R6
      - M6 counted without its straps, the port-edge gcell rows, and the macro row's free M6.
      - medium
-     - The derivation's terms move the band by several microns either way. Open.
-     - not covered
+     - The derivation counts the DEF's tracks less the M2 rails and M6 straps, the 0.6 um
+       port-edge cut and the free M6 over the row, and gives 123.7 um against the band of 124 um
+       (120.8 um with top_route_33's own demand), so the band stands.
+     - scripts/band_capacity.py on top_route_33; tests/band_capacity in make unit-tests
    * - F3-R7
      - The moved tile's port edge against the node store row, and the keep-out's layers.
      - medium

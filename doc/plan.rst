@@ -356,11 +356,18 @@ the aspect ratio of 1.3:1.
   crossbar and the packer. On the routed top of run top_route_16, scripts/band_demand.py counts
   3,169 nets across the busiest vertical cut, at the crossbar (x = 200 um), and only 76 of them
   pass over the node store's macro row, whose macros block M1 to M4. The rest use the logic rows
-  above and below it. There a micron of height gives about 50 horizontal tracks (M2 at half its
-  27.8, since cells use it, M4 at 20.8 and M6 at 15.6). In top_route_16 the lower rows ran at
-  80% of that at the cut and ended with overflow, and the upper rows at 60% had none. Sizing the
-  rows for 75% gives 3,093 / (0.75 x 50.3) = 82 um of logic rows, and with the 42 um macro row a
-  band of 124 um.
+  above and below it. scripts/band_capacity.py counts the usable horizontal tracks of those rows
+  at the busiest cut of top_route_33 (x = 220 um). The DEF's tracks give 49.4 a micron, with M2
+  at half since cells use it, and 45.4 once the M2 rails and the M6 straps are taken out. Global
+  routing gives no horizontal capacity within 0.6 um of a port edge, which costs 1.2 um of
+  height. Over the macro row, M6 keeps 572 tracks clear of the straps, and at 75% use they carry
+  429 nets, 353 more than the 76 of top_route_16. The other 2,740 nets need
+  2,740 / (0.75 x 45.4) + 1.2 = 81.7 um of logic rows, and with the 42 um macro row a band of
+  123.7 um, so the band is 124 um (BAND_HEIGHT). With top_route_33's own counts at the cut
+  (2,813 nets in the logic rows and 260 over the row) the same terms give 120.8 um. In
+  top_route_33 the lower rows run at 83% at the cut and the upper rows at 68%, and M2 in the
+  lower rows carries 528 nets on 457 usable tracks, which is where the overflow that is left
+  stands (Top layout, below).
 * Port edges. Each tile has 386 signal pins on its 42.3 um port edge, which leave upward on M3,
   M5 and M7 (about 50 tracks per micron). That is 18% of the vertical tracks over the edge, so
   the edges do not bind the band's height. They bind the gcell row on the edge, which global
