@@ -231,6 +231,9 @@ The power below is sign-off's on the top testbench's sustained workload (test=wo
 own testbench's workload. The SRAMs count twice: with their views' own power at the workload's
 activity (47.2 mW for the 14, from sign-off's instance report) and with the assumed power above
 (50 mW), so the total is an upper estimate, and without the assumed power it is about 166 mW.
+The macros' part is the twelve tiles at 6.873 mW each (82.5 mW), the SRAMs' views (47.2 mW) and
+the assumed power (50 mW), 179.7 mW in all. The tiles count only once their own sign-off run has
+recorded their power, so a top run made beside the tile's own run reads about 83 mW low.
 It leaves out glitch power, since the activity comes from a simulation without cell delays.
 
 .. BEGIN FIGURES power

@@ -10,19 +10,16 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: release 1.0 is commit 8103d83. Both layouts passed the whole sign-off (release candidate c413c29); the top's run with the release bars on 8103d83 is open.**
-The release record is runs/release_2.rst. A clean clone of 8103d83 ran the whole sign-off with
-the release bars (`signoff run --release`): SIGNOFF PASS for upb_tile (28 checks, layout
-tile_route_6), and for upb_top (layout top_route_33) 30 checks passed while its rebuilt check
-could not run, because that clone had not built the hand-off, so the top's release run is
-SIGNOFF FAIL and stays open. The release candidate c413c29,
-which has the same netlists and layouts byte for byte and differs only in four assertions of
-upb_tile and in documents, ran `make signoff` from a clean clone to its end: SIGNOFF PASS for
-both levels (27 and 30 checks) in both modes at SS, TT and FF, and every own check passed,
-listed misses aside. The `make signoff` of 8103d83 itself passed the tile and was then stopped
-by an out-of-memory kill, because two top runs went side by side; its own checks were run by
-themselves afterwards (all passed, listed misses aside). The open rows of signoff/pending are own checks, which the
-release bars do not judge. The figures below come from these runs unless a row names another.
+**Status: release 1.0 is commit 8103d83, signed off at both levels: SIGNOFF PASS for upb_tile and upb_top with the release bars, after one `make signoff` of a clean clone that passed to its end.**
+The release record is runs/release_3.rst. A clean clone of 8103d83 ran `make signoff` in 79
+minutes: SIGNOFF PASS for upb_tile (27 checks, layout tile_route_6) and upb_top (30 checks,
+layout top_route_33) in both modes at SS, TT and FF, the hand-off built and held equal to the
+committed views, and every own check passed, listed misses aside. The same clone then ran
+`signoff run --release` at each level, one after the other: SIGNOFF PASS for upb_tile (28
+checks) and upb_top (31 checks), every recorded figure equal to runs/signoff.csv. The open rows
+of signoff/pending are own checks, which the release bars do not judge. The figures below come
+from these runs unless a row names another. runs/release_2.rst records the earlier runs of the
+same commit, cut short by an out-of-memory kill, and the four further drc draws.
 
 Since release_1 (0d55b69, whose top failed one shift-mode hold path): the tile's register file
 leaves a strap channel between its entry columns, so the tile's global routing ends with no
@@ -33,6 +30,11 @@ that the router's extraction misses, and global placement takes the port edges' 
 surviving mutant has a killing test or a written reason (doc/plan.rst, Verification); and the
 top's drc was drawn four more times, covering about 439 of its 1,170 windows in all
 (runs/release_2.rst).
+
+Since release 1.0, in documents and analysis only: the band's track count now takes the supply
+straps, the port-edge cut and the free M6 over the node store, and confirms the 124 um band
+(doc/plan.rst, Top outline), and moving the node store row off the band's middle was tried and
+dropped (top_route_35, runs/top_route_27.rst).
 
 ## Targets and results
 
@@ -89,15 +91,17 @@ Open, each listed in signoff/pending with its figure:
   stricter than the specification.
 * The top's global routing ends 2 tracks over on 2 gcell edges at the mouth of the channel
   between tiles 2 and 3, where every edge has free tracks and detailed routing ends with no
-  violation. Three attempts did not clear it (runs/top_route_27.rst).
+  violation. Four attempts did not clear it (top_route_32, 34 and 35 left 4 to 6 tracks, and
+  top_route_33's port-edge cut brought it from 7 to 2; runs/top_route_27.rst).
 
 Known weaknesses:
 
 * The router's extraction reads the cfg_clk port wire 4.4 fF lighter than sign-off, so the
   AXI4-Lite inputs carry 30 ps of extra hold in the routed repair, and other paths between the
   two clocks keep only the repair's margin against that gap.
-* The top's power counts the SRAMs twice, once by their views and once by the plan's assumed
-  figures. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+* The top's power counts the SRAMs twice, once by their views (47.2 mW) and once by the
+  specification's assumed figures (50 mW), which sign-off adds to each instance, so 216.3 mW is
+  an upper estimate. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
 * Six mutants are equivalent by a written argument that the mutant check's own proof did not
   decide (doc/plan.rst, Verification). The multiplier's surviving mutant is killed by the
   committed seeds, but only by 7 of 10 seeds tried.
@@ -105,7 +109,7 @@ Known weaknesses:
   simulator did not serve for them (tools/README.rst).
 * The tile's abstract carries no cut shapes, so the top keeps M4 off the tiles' port edges.
 * ASAP7 has no LVS deck with device extraction, and the drc check samples windows
-  (runs/release_2.rst gives the windows drawn).
+  (runs/release_2.rst and runs/release_3.rst give the windows drawn).
 
 ## Building and testing
 
@@ -120,7 +124,7 @@ netlists and flat timing. A miss passes only where `signoff/pending` lists it wi
 CI passed it on a clean clone of commit a0dc54c in 37 minutes on this machine.
 
 `make signoff` rebuilds both levels and the hand-off, runs the whole sign-off of each, one at a
-time, and then every own check (79 minutes on this machine in the release candidate's run). The
+time, and then every own check (79 minutes on this machine in the release run of 8103d83). The
 sign-off command (`signoff`, version 1.6d on this machine) is the
 project's sign-off; only its SIGNOFF PASS signs a level off.
 
