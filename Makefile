@@ -44,6 +44,7 @@ unit-tests:
 	tests/model/run.sh build/model_check
 	python3 tests/abstract/run_abstract.py
 	python3 tests/band_capacity/run_band_capacity.py
+	python3 tests/flow_slack/run_flow_slack.py
 	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
 	scripts/run_unit.sh xbar upb_xbar_tb tests/xbar/files.f "^BENCH PASS" \
@@ -143,8 +144,12 @@ early: $(upb_tile_RESULTS)/3_place.def $(upb_top_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/upb_tile.toml --early $(upb_tile_RESULTS)/3_place.def --out $(CI_OUT)/upb_tile_early
 	$(SIGNOFF) run signoff/upb_top.toml --early $(upb_top_RESULTS)/3_place.def --out $(CI_OUT)/upb_top_early
 
+# Setup at SS after placement, before the tree, is held to about 5% of the 851 ps period
+# (doc/plan.rst, Verification).
+PLACE_SETUP_BAR_PS = -43
 flow-slack: upb_tile-timing upb_top-timing
-	python3 scripts/check_flow.py --pending signoff/pending upb_tile:build/upb_tile upb_top:build/upb_top
+	python3 scripts/check_flow.py --pending signoff/pending --bar-ps $(PLACE_SETUP_BAR_PS) \
+	  upb_tile:build/upb_tile upb_top:build/upb_top
 
 # Detailed routing must start from a global route without overflow.
 overflow-check: $(upb_tile_RESULTS)/5_1_grt.odb $(upb_top_RESULTS)/5_1_grt.odb

@@ -178,7 +178,7 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - The microprogram is read one cycle ahead into a prefetch register, and the interlock's
        pair decode is registered beside the microword. Schedule and ports are unchanged.
      - make upb_tile-timing, -20.9 ps (tile_place_12) and -7.0 ps (tile_route_6); make
-       schedule-check; every tile run
+       flow-slack, which holds both levels to the bar; make schedule-check; every tile run
    * - C-3
      - The top was 1.22:1 against about 1.3:1, and the floorplan check accepted 1.2 to 1.45.
      - medium

@@ -528,6 +528,9 @@ Verification
 * Murphi models of the slot and scoreboard protocol, run by ``make model`` (see
   :doc:`protocol_model`).
 * Unit tests of the floating-point units, the load/store unit, the crossbar and the registers.
+* Setup at SS after placement, before the tree, with scan flops, clock gates, 5% OCV and 25 ps
+  uncertainty in, is held to -43 ps at each level, about 5% of the period, so that long paths
+  are fixed in the RTL or the floorplan and not left to timing repair (``make flow-slack``).
 * Own checks of the targets that sign-off does not measure, listed in the README.
 
 Surviving mutants

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds the flow's last placement to its timing and constraint health.
 
-Each argument is LEVEL:WORK_DIR. The check fails on negative setup slack at placement (from the
-timing report that make LEVEL-timing writes) that signoff/pending does not list under
-flow_LEVEL_place_setup, on a constraint that matched nothing, on an unplaced or illegal
-instance reported by the placer, and on a missing or unreadable report or log.
+Each argument is LEVEL:WORK_DIR. The check fails on setup slack at placement (from the timing
+report that make LEVEL-timing writes) below the bar given by --bar-ps that signoff/pending does
+not list under flow_LEVEL_place_setup, on such a row while placement is within the bar, on a
+constraint that matched nothing, on an unplaced or illegal instance reported by the placer, and
+on a missing or unreadable report or log. It prints each level's WNS and TNS at placement.
 """
 
 import argparse
@@ -28,7 +29,7 @@ def pending_rows(path):
     return rows
 
 
-def check_level(level, work, pending):
+def check_level(level, work, pending, bar):
     failures = []
     base = work / "logs" / "asap7" / level / "base"
     report = work / "place_timing.txt"
@@ -44,10 +45,12 @@ def check_level(level, work, pending):
     row = f"flow_{level}_place_setup"
     print(f"FIGURE {level}.place_setup_ws_ps {setup:.1f}")
     print(f"FIGURE {level}.place_setup_tns_ps {tns:.1f}")
-    if setup < 0 and row not in pending:
-        failures.append(f"{level}: setup WNS {setup:.1f} ps at placement, not listed as {row}")
-    if setup >= 0 and row in pending:
-        failures.append(f"{level}: {row} is listed but placement meets setup; remove the row")
+    if setup < bar and row not in pending:
+        failures.append(f"{level}: setup WNS {setup:.1f} ps at placement, below the bar of {bar:.1f} ps"
+                        f" and not listed as {row}")
+    if setup >= bar and row in pending:
+        failures.append(f"{level}: {row} is listed but placement is within the bar of {bar:.1f} ps;"
+                        " remove the row")
 
     logs = sorted(base.glob("[123]_*.log"))
     if not logs:
@@ -64,9 +67,14 @@ def check_level(level, work, pending):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("--bar-ps", type=float, required=True,
+                        help="the lowest setup WNS at placement that passes, in ps (negative)")
     parser.add_argument("levels", nargs="+", help="LEVEL:WORK_DIR")
     arguments = parser.parse_args()
 
+    if arguments.bar_ps > 0:
+        print(f"bad bar {arguments.bar_ps} ps: a placement bar is a slack of zero or below")
+        return 1
     if not arguments.pending.is_file():
         print(f"no pending list at {arguments.pending}")
         return 1
@@ -78,7 +86,7 @@ def main():
         if not work:
             print(f"bad argument {item}")
             return 1
-        failures += check_level(level, Path(work), pending)
+        failures += check_level(level, Path(work), pending, arguments.bar_ps)
 
     for failure in failures:
         print(f"FAIL {failure}")
