@@ -202,7 +202,8 @@ F1-R1 to F1-R11 and F3-R1 to F3-R13, each with what we did about it.
      - The buffers are classified by path class from the routed database (make hold-classes),
        and the tree's and global route's estimates now follow the extraction rules, so that
        hold repair no longer pads paths that meet once routed.
-     - make hold-classes; runs/top_hold_1.rst
+     - make hold-classes; runs/top_hold_1.rst: 8.83% of the top's cell area in top_route_16,
+       2.83% in top_route_33
    * - C-6
      - With three write sources the write logic left room west of the entry columns, read
        multiplexer leaves moved in, and the tile's global routing ended 6 tracks over at the

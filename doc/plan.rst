@@ -506,8 +506,8 @@ the three write ports above, and the iterative result now writes through the loa
 f6f653c). The placement of tile_route_4 missed the specification's bar of -43 ps on the
 sequencer's ROM path, and the ROM is now read one cycle ahead (commit 713e19c). Neither changes
 the tile's ports in any cycle of the testbench or the schedule, but both change the netlist.
-The tile's layout from this RTL has been placed only (tile_place_12). It must be routed and
-signed off again, and the top then takes its new views.
+The tile's layout from this RTL was then routed as tile_route_6 and the top took its views in
+top_route_33, and both signed off in the release run of 8103d83 (runs/release_3.rst).
 
 Verification
 ------------

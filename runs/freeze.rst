@@ -143,6 +143,8 @@ spread on this path. In tile_place_12 the worst paths elsewhere have 32 ps (load
 The sequencer synthesizes to 2,187 cells (257.5 um2) against 1,899 (212.9 um2), with 82 more
 flops. With both changes the tile has 14,549 cells (2,107.4 um2) against 15,146 (2,142.0 um2).
 The clock tree, routing and the sign-off of a layout were not run on this RTL, nor the top.
+They came later: tile_route_6 was laid from this RTL and top_route_33 on its views, and both
+signed off in the release run of 8103d83 (runs/release_3.rst).
 
 RTL freeze: assertions of the shared write port
 ===============================================

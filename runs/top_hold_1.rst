@@ -263,3 +263,36 @@ restitched by leaf, the SRAM clocks and the balance of the tiles' pins and cfg_c
 changes of top_hold_6, the stream inputs' hold constraint in the layout SDC and the pre-route
 margin of 10 ps, came after its run started and are not in it. It has 6,112 hold buffers in
 489.6 of 12,225.4 um2 of standard cells (4.0%).
+
+The release layout, top_route_33 (runs/top_route_27.rst), adds the routed hold repair of shift
+mode on the AXI4-Lite inputs, with 30 ps in hand there, and the placement that takes the port
+edges' capacity cut. ``make hold-classes`` ran on its routed database in the clean clone of
+release 1.0 (8103d83, runs/release_3.rst) on 24 December 2026, in 41 seconds:
+
+.. code-block:: text
+
+   cells 81211, cell area 12205.4 um2
+   hold buffers 4250 cells (5.2% of cells), 345.8 um2 (2.83% of cell area, bar 7%)
+
+   class        cells     um2  %area   ends |  func fast         without   slow without | needed flow/func/shift
+   scan_hop       170    13.2   0.11  15065 |       19.8     -4.2 / 14.4   53.9    24.7 | 6/6/6
+   scan_port        0     0.0   0.00      7 |          -           - / -      -       - | 0/0/0
+   tile_xbar      590    44.5   0.36   1346 |       42.0     11.6 / 24.8  111.1    75.1 | 0/0/0
+   tile_other       0     0.0   0.00   3180 |          -           - / -      -       - | 0/0/0
+   sram          1576   128.3   1.05   1292 |       17.8    -22.5 / 20.8   96.3    34.0 | 354/354/354
+   crossing       221    19.6   0.16    320 |       27.7      -7.7 / 0.1  105.0    52.1 | 125/120/125
+   port          1606   132.7   1.09  15228 |       17.0   -54.9 / -49.7   61.1   -63.6 | 1533/1531/1533
+   other           87     7.5   0.06  13366 |       24.7      0.6 / 16.0   67.2    26.1 | 0/0/0
+
+The columns of the flow's and shift mode's constraints and of the clock arrivals (launch 166 to
+278 ps, capture 317 to 328 ps at FF) are left out of this excerpt; they match
+func but for the port class (flow fast 7.0 and without -64.9 / -59.7 ps, since the layout
+constraints keep 10 ps more on the inputs) and the crossing class (slow without -7.7 ps in flow
+and shift). Against top_route_16, the hold buffers went from 13,940 cells and 8.83% of the
+standard-cell area to 4,250 cells and 2.83%, below the tile's bar of 7%. Needed counts the
+buffers on paths that fail hold without them at either corner. In func, 2,011 of the 4,250 are
+needed: 1,531 on the ports (the specification's input budgets, counted from the registers' mean
+clock), 354 at the SRAMs (the macros' 50 ps hold), 120 between cfg_clk and core_clk and 6 on
+scan hops. The other 2,239, among them all 590 of the tile_xbar class and 1,222 of the SRAM
+class, sit on paths that meet hold without them once routed. They were placed by the repairs on
+estimated wires, and no step of the flow takes a buffer out again.

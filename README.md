@@ -58,6 +58,7 @@ dropped (top_route_35, runs/top_route_27.rst).
 | signal layers | tile M6, top M7, M8/M9 power only | as required, routed | sign-off routing |
 | SLVT share | at most 35% | tile 7.03%, top 3.31% | target check |
 | hold buffers | under 7% of tile cell area | 3.63% | target check |
+| hold buffers, top | none required; aimed under 7% as in the tile | 2.83% of cell area (4,250 cells) | make hold-classes, top_route_33 (runs/top_hold_1.rst) |
 | register file | one region, pipes beside it | one fence of 29.3 x 51.8 um, pipes west and east (doc/plan.rst, Tile, as built) | target check |
 | register-file read net | at most 35 um | 30.0 um routed | target check |
 | routing tracks over macro columns | crossing nets within tracks | fullest layer at 36% (M6 over node store macro 3), nothing over the 256x128 macros | track check |
