@@ -31,12 +31,13 @@ function: layouts
 # own checks. The top's levels check needs the tile's own run of the same GDS, so the two runs
 # go one after the other (side by side, levels failed in the release run of 0d55b69).
 # Each run writes its figures to runs/signoff.csv, which a release run compares with.
+# The integration notes' generated tables must match this run's reports and views.
 SIGNOFF_RECORD ?= --record
 signoff: layouts
 	$(SIGNOFF) run signoff/upb_tile.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_tile
 	$(SIGNOFF) run signoff/upb_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_top
 	$(MAKE) reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check equiv \
-	  flat-timing
+	  flat-timing integration-doc-check
 
 # UNIT TESTS
 unit-tests:

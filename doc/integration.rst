@@ -934,10 +934,8 @@ The open rows of the pending list (signoff/pending), none of which stopped the s
 
    * - row
      - figure and cause
-   * - flow_upb_tile_place_setup
-     - -7.0 ps at placement (tile_route_6), TNS -7.9 ps: the sequencer's microprogram read into next_word[28], before any timing repair; within the specification's bar of -43 ps, and listed because the placement check fails on any negative slack; -39.5 ps in tile_route_5 on the port 5 read register, -105.4 ps in tile_route_4 on the sequencer's microprogram read
    * - flow_upb_top_grt_overflow
-     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle (runs/top_route_27.rst)
+     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle, 4 in top_route_35 with the node store row off the band's middle (runs/top_route_27.rst)
 
 .. END FIGURES pending
 

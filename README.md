@@ -122,7 +122,8 @@ netlists and flat timing. A miss passes only where `signoff/pending` lists it wi
 CI passed it on a clean clone of commit a0dc54c in 37 minutes on this machine.
 
 `make signoff` rebuilds both levels and the hand-off, runs the whole sign-off of each, one at a
-time, and then every own check (79 minutes on this machine in the release run of 8103d83). The
+time, and then every own check, the last of which holds the generated tables of
+doc/integration.rst to the run (79 minutes on this machine in the release run of 8103d83). The
 sign-off command (`signoff`, version 1.6d on this machine) is the
 project's sign-off; only its SIGNOFF PASS signs a level off.
 
