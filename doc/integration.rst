@@ -935,7 +935,7 @@ The open rows of the pending list (signoff/pending), none of which stopped the s
    * - row
      - figure and cause
    * - flow_upb_top_grt_overflow
-     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle, 4 in top_route_35 with the node store row off the band's middle (runs/top_route_27.rst)
+     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; what limits it is M2 in the band's rows along the tiles' port edges, packed with crossbar cells and setup repair buffers, where the clock, reset and test nets rise from their pins at the channel's mouth, and the overflow moves between those rows and spreads from 2 to 8 tracks with small changes; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle, 4 in top_route_35 with the node store row off the band's middle (runs/top_route_27.rst)
 
 .. END FIGURES pending
 

@@ -91,6 +91,9 @@ Open, listed in signoff/pending with its figure:
   between tiles 2 and 3, where every edge has free tracks and detailed routing ends with no
   violation. Four attempts did not clear it (top_route_32, 34 and 35 left 4 to 6 tracks, and
   top_route_33's port-edge cut brought it from 7 to 2; runs/top_route_27.rst).
+  What limits it is M2 in the band's rows along the tiles' port edges, packed with crossbar
+  cells and setup repair buffers, where the clock, reset and test nets rise at the channel's
+  mouth: each change moved the overflow between those rows.
 
 Known weaknesses:
 
