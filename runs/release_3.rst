@@ -68,7 +68,7 @@ Figures
      - 81,211, 12,205 um2
 
 Own checks, in the order that make signoff runs them: the four-state reset check on the RTL and
-the routed netlists of both levels, the floorplan check (top 381.9 x 293.8 um at 1.30:1,
+the synthesized netlists of both levels, the floorplan check (top 381.9 x 293.8 um at 1.30:1,
 channels 11.81 to 11.95 um), early sign-off on both placed DEFs, placement slack (tile -7.0 ps,
 TNS -7.9 ps, a listed miss; top 0.0 ps), the overflow check (tile none; top 2 tracks on 2 edges,
 a listed miss), the scan shift check (all ten chains, 0 mismatches in 256 bits each), the target
