@@ -10,10 +10,11 @@ ports and registers is specified in the interface note (Burzil-UPB interface), a
 in the plan (Burzil-UPB plan).
 
 Every figure here comes from the layouts of record, top_route_33 on tile_route_6, which passed
-the whole sign-off (SIGNOFF PASS at both levels) in the release run (runs/release_2.rst). The tables between the FIGURES
-markers are written by ``make integration-doc`` from the hand-off files, the sign-off reports
-and the flat timing logs, so they will be refreshed on the final layout. The rest of the text
-gives rules that do not follow the layout.
+the whole sign-off (SIGNOFF PASS at both levels) in the release run of release 1.0 (8103d83,
+runs/release_3.rst) and again from a clean clone of 4c63610 (runs/release_4.rst). The tables
+between the FIGURES markers are written by ``make integration-doc`` from the hand-off files, the
+sign-off reports and the flat timing logs, and ``make signoff`` ends by checking that they match
+its run. The rest of the text gives rules that do not follow the layout.
 
 Outline and placement
 ---------------------

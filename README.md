@@ -10,16 +10,17 @@ macros.
 
 ![upb_top routed](doc/img/upb_top.png)
 
-**Status: release 1.0 is commit 8103d83, signed off at both levels: SIGNOFF PASS for upb_tile and upb_top with the release bars, after one `make signoff` of a clean clone that passed to its end.**
-The release record is runs/release_3.rst. A clean clone of 8103d83 ran `make signoff` in 79
+**Status: signed off at both levels. Release 1.0 is commit 8103d83 (runs/release_3.rst). Commit 4c63610, whose flow and checks are the current ones, passed one `make signoff` of a clean clone and then the release bars: SIGNOFF PASS for upb_tile and upb_top (runs/release_4.rst).**
+The latest record is runs/release_4.rst. A clean clone of 4c63610 ran `make signoff` in 89
 minutes: SIGNOFF PASS for upb_tile (27 checks, layout tile_route_6) and upb_top (30 checks,
 layout top_route_33) in both modes at SS, TT and FF, the hand-off built and held equal to the
-committed views, and every own check passed, listed misses aside. The same clone then ran
-`signoff run --release` at each level, one after the other: SIGNOFF PASS for upb_tile (28
-checks) and upb_top (31 checks), every recorded figure equal to runs/signoff.csv. The open rows
-of signoff/pending are own checks, which the release bars do not judge. The figures below come
-from these runs unless a row names another. runs/release_2.rst records the earlier runs of the
-same commit, cut short by an out-of-memory kill, and the four further drc draws.
+committed views, and every own check passed, the top's listed overflow aside. The same clone
+then ran `signoff run --release` at each level, one after the other: SIGNOFF PASS for upb_tile
+(28 checks) and upb_top (31 checks), every recorded figure equal to runs/signoff.csv.
+The flow rebuilt the same layouts as for release 1.0, and every figure equals release_3's. The
+open row of signoff/pending is an own check, which the release bars do not judge. The figures
+below come from these runs unless a row names another. runs/release_2.rst records the earlier
+runs of release 1.0, cut short by an out-of-memory kill, and the four further drc draws.
 
 Since release_1 (0d55b69, whose top failed one shift-mode hold path): the tile's register file
 leaves a strap channel between its entry columns, so the tile's global routing ends with no
@@ -31,10 +32,14 @@ surviving mutant has a killing test or a written reason (doc/plan.rst, Verificat
 top's drc was drawn four more times, covering about 439 of its 1,170 windows in all
 (runs/release_2.rst).
 
-Since release 1.0, in documents and analysis only: the band's track count now takes the supply
-straps, the port-edge cut and the free M6 over the node store, and confirms the 124 um band
-(doc/plan.rst, Top outline), and moving the node store row off the band's middle was tried and
-dropped (top_route_35, runs/top_route_27.rst).
+Since release 1.0, with no change to the RTL, the flow or the constraints: the band's track
+count now takes the supply straps, the port-edge cut and the free M6 over the node store, and
+confirms the 124 um band (doc/plan.rst, Top outline); moving the node store row off the band's
+middle was tried and dropped (top_route_35, runs/top_route_27.rst); the placement slack check
+holds each level to the -43 ps bar instead of zero, so the tile's -7.0 ps is no longer a listed
+miss; the hold buffers of top_route_33 are classified (2.83% of the top's cell area,
+runs/top_hold_1.rst); and `make signoff` ends by holding the integration notes' generated
+tables to its run.
 
 ## Targets and results
 
@@ -126,7 +131,8 @@ CI passed it on a clean clone of commit a0dc54c in 37 minutes on this machine.
 
 `make signoff` rebuilds both levels and the hand-off, runs the whole sign-off of each, one at a
 time, and then every own check, the last of which holds the generated tables of
-doc/integration.rst to the run (79 minutes on this machine in the release run of 8103d83). The
+doc/integration.rst to the run (89 minutes on this machine in the run of 4c63610,
+runs/release_4.rst). The
 sign-off command (`signoff`, version 1.6d on this machine) is the
 project's sign-off; only its SIGNOFF PASS signs a level off.
 
