@@ -2,8 +2,8 @@
 # What the chip's integration gets, in build/handoff: the merged GDS, the top's LEF abstract and
 # Liberty at SS and FF, both routed netlists and their SPEF, and the SDC of each mode. The LEF and
 # the Liberty files are also committed in views/, and sign-off's rebuilt check holds the two equal.
-HANDOFF_DIR := build/handoff
-TOP_VIEWS := build/upb_top/views
+HANDOFF_DIR := build/handoff$(if $(filter base,$(VARIANT)),_base)
+TOP_VIEWS := build/upb_top/views_$(VARIANT)
 HANDOFF_LEF := $(HANDOFF_DIR)/upb_top.lef
 HANDOFF_LIBS := $(HANDOFF_DIR)/upb_top_slow.lib $(HANDOFF_DIR)/upb_top_fast.lib
 HANDOFF_SDCS := $(HANDOFF_DIR)/upb_top.func.sdc $(HANDOFF_DIR)/upb_top.shift.sdc
@@ -24,30 +24,30 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) views/
 
 # COPIES OF THE FLOW'S RESULTS
-$(foreach kind,gds v spef,$(eval $(HANDOFF_DIR)/upb_top.$(kind): $(upb_top_RESULTS)/6_final.$(kind)))
-$(foreach kind,v spef,$(eval $(HANDOFF_DIR)/upb_tile.$(kind): $(upb_tile_RESULTS)/6_final.$(kind)))
+$(foreach kind,gds v spef,$(eval $(HANDOFF_DIR)/upb_top.$(kind): $(upb_top_FINAL)/6_final.$(kind)))
+$(foreach kind,v spef,$(eval $(HANDOFF_DIR)/upb_tile.$(kind): $(upb_tile_FINAL)/6_final.$(kind)))
 $(HANDOFF_COPIES):
 	mkdir -p $(@D)
 	cp $< $@
 
 # TIMING VIEWS AND ABSTRACT
 # One corner a session. The slow session also writes the raw abstract and the supply straps.
-VIEWS_INPUTS := $(upb_top_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.spef flow/scripts/write_top_views.tcl \
+VIEWS_INPUTS := $(upb_top_FINAL)/6_final.odb $(upb_top_FINAL)/6_final.spef flow/scripts/write_top_views.tcl \
 	constraints/upb_top.views.sdc constraints/upb_top.func.sdc $(SRAM_LIBS)
 
 # $(call top_views,CORNER)
 top_views = mkdir -p $(TOP_VIEWS) && UPB_CONSTRAINTS=constraints VIEWS_CORNER=$(1) \
-	VIEWS_ODB=$(upb_top_RESULTS)/6_final.odb VIEWS_SPEF=$(upb_top_RESULTS)/6_final.spef \
+	VIEWS_ODB=$(upb_top_FINAL)/6_final.odb VIEWS_SPEF=$(upb_top_FINAL)/6_final.spef \
 	VIEWS_SDC=constraints/upb_top.views.sdc VIEWS_DIR=$(TOP_VIEWS) \
-	VIEWS_MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEWS)/upb_tile_$(1).lib' \
+	VIEWS_MACRO_LIBS='$(SRAM_LIBS) $(FINAL_TILE_VIEWS)/upb_tile_$(1).lib' \
 	$(call pnr_script,flow/scripts/write_top_views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 \
 	|| { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 
 $(TOP_VIEWS)/upb_top_slow.raw.lib $(TOP_VIEWS)/upb_top.raw.lef $(TOP_VIEWS)/upb_top.shapes &: $(VIEWS_INPUTS) \
-		$(TILE_SLOW_LIB)
+		$(FINAL_TILE_SLOW_LIB)
 	$(call top_views,slow)
 
-$(TOP_VIEWS)/upb_top_fast.raw.lib: $(VIEWS_INPUTS) $(TILE_FAST_LIB)
+$(TOP_VIEWS)/upb_top_fast.raw.lib: $(VIEWS_INPUTS) $(FINAL_TILE_FAST_LIB)
 	$(call top_views,fast)
 
 $(HANDOFF_DIR)/upb_top_%.lib: $(TOP_VIEWS)/upb_top_%.raw.lib flow/scripts/stamp_view.py
@@ -65,11 +65,11 @@ $(HANDOFF_LEF): $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes flow
 # SDC OF EACH MODE
 # Written from the routed top with both corners loaded, so that the port budgets name their
 # reference register and the file needs neither sign-off's procedures nor the environment.
-$(TOP_VIEWS)/upb_top.%.raw.sdc: constraints/upb_top.%.sdc $(upb_top_RESULTS)/6_final.odb $(upb_top_RESULTS)/6_final.spef \
-		flow/scripts/write_mode_sdc.tcl $(SRAM_LIBS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_VIEWS)/upb_top.%.raw.sdc: constraints/upb_top.%.sdc $(upb_top_FINAL)/6_final.odb $(upb_top_FINAL)/6_final.spef \
+		flow/scripts/write_mode_sdc.tcl $(SRAM_LIBS) $(FINAL_TILE_SLOW_LIB) $(FINAL_TILE_FAST_LIB)
 	mkdir -p $(@D)
-	SDC_MODE_FILE=$< SDC_ODB=$(upb_top_RESULTS)/6_final.odb SDC_SPEF=$(upb_top_RESULTS)/6_final.spef SDC_OUT=$@ \
-	  SDC_MACRO_LIBS_SLOW='$(SRAM_LIBS) $(TILE_SLOW_LIB)' SDC_MACRO_LIBS_FAST='$(SRAM_LIBS) $(TILE_FAST_LIB)' \
+	SDC_MODE_FILE=$< SDC_ODB=$(upb_top_FINAL)/6_final.odb SDC_SPEF=$(upb_top_FINAL)/6_final.spef SDC_OUT=$@ \
+	  SDC_MACRO_LIBS_SLOW='$(SRAM_LIBS) $(FINAL_TILE_SLOW_LIB)' SDC_MACRO_LIBS_FAST='$(SRAM_LIBS) $(FINAL_TILE_FAST_LIB)' \
 	  $(call pnr_script,flow/scripts/write_mode_sdc.tcl) > $(@:.raw.sdc=.log) 2>&1 || { tail -20 $(@:.raw.sdc=.log); exit 1; }
 
 .SECONDARY: $(TOP_VIEWS)/upb_top.func.raw.sdc $(TOP_VIEWS)/upb_top.shift.raw.sdc

@@ -246,7 +246,7 @@ def slvt_share(level, path):
 
 
 # HOLD BUFFERS
-def hold_share(level, path, macros, pattern, allow_none):
+def hold_share(level, path, macros, pattern, allow_none, limit=HOLD_LIMIT_PCT):
     design = Design(path)
     if not any(CLOCK_TREE.match(name) for name in design.cells):
         raise CheckError(f"{path} has no clock tree, so hold repair has not run on it")
@@ -254,7 +254,8 @@ def hold_share(level, path, macros, pattern, allow_none):
     hold = 0.0
     count = 0
     for name, (master, *_) in design.cells.items():
-        if PHYSICAL_ONLY.match(master):
+        # Standard cells only: the top's SRAMs and tiles are no part of its cell area.
+        if PHYSICAL_ONLY.match(master) or not THRESHOLD.search(master):
             continue
         cell_area = area(macros, master)
         total += cell_area
@@ -269,7 +270,7 @@ def hold_share(level, path, macros, pattern, allow_none):
         raise CheckError(f"no cell of {path} is named {pattern!r} or is a delay cell, which more likely means that "
                          "hold repair names its cells otherwise than that it added none")
     share = 100.0 * hold / total
-    return figure(f"{level}.hold_buffer_area_pct", share, "%", HOLD_LIMIT_PCT, share < HOLD_LIMIT_PCT,
+    return figure(f"{level}.hold_buffer_area_pct", share, "%", limit, share < limit,
                   f"({count} cells, {hold:.1f} of {total:.1f} um2)")
 
 
@@ -396,6 +397,7 @@ def main():
     hold.add_argument("design", type=Path, help="DEF after the clock tree")
     hold.add_argument("--pattern", default="hold[0-9]*", help="names of the cells that hold repair adds")
     hold.add_argument("--allow-none", action="store_true", help="accept a layout without hold cells")
+    hold.add_argument("--limit-pct", type=float, default=HOLD_LIMIT_PCT, help="share of cell area allowed")
     commands.add_parser("regfile", help="register-file region and read nets").add_argument("design", type=Path,
                                                                                             help="placed DEF")
     args = parser.parse_args()
@@ -406,7 +408,8 @@ def main():
         if args.check == "slvt":
             passed = slvt_share(args.level, args.design)
         elif args.check == "hold":
-            passed = hold_share(args.level, args.design, load_lefs(args.lef), args.pattern, args.allow_none)
+            passed = hold_share(args.level, args.design, load_lefs(args.lef), args.pattern, args.allow_none,
+                                args.limit_pct)
         else:
             passed = regfile(args.level, args.design, load_lefs(args.lef))
     except CheckError as error:

@@ -160,6 +160,8 @@ def summarize(folder, modes):
         for mode in modes:
             entry[f"needed_{mode}"] = needed[mode]
         table.append(entry)
+    reference["classes"] = classes
+    reference["areas"] = {name: float(buffers["flow", "fast"][name]["area_um2"]) for name in names}
     return reference, table
 
 
@@ -199,6 +201,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold buffers of a layout by mode and path class")
     parser.add_argument("folder", type=Path, help="output folder of flow/scripts/hold_classes.tcl")
     parser.add_argument("--csv", type=Path, help="write the class table here as well")
+    parser.add_argument("--buffers-csv", type=Path, help="write each buffer's class and area here")
     args = parser.parse_args()
     try:
         reference, table = summarize(args.folder, MODES)
@@ -213,6 +216,12 @@ def main():
             for entry in table:
                 writer.writerow({key: (f"{value:.2f}" if isinstance(value, float) else value)
                                  for key, value in entry.items()})
+    if args.buffers_csv:
+        with args.buffers_csv.open("w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["buffer", "class", "area_um2"])
+            for name in sorted(reference["classes"]):
+                writer.writerow([name, reference["classes"][name], f"{reference['areas'][name]:.4f}"])
     return 0
 
 
