@@ -3,7 +3,7 @@
 # inner stages beside the netlist (synth.tcl), and the check reads them as hints: without them
 # the tile's proof ended undecided after ten minutes.
 EQUIV_STAGE ?= 6_final
-EQUIV_DIR := build/equivalence
+EQUIV_DIR := build/equivalence/$(VARIANT)
 EQUIV_BUDGET_S ?= 900
 EQUIV_SOURCES := rtl/upb_pkg.sv $(filter-out rtl/upb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -18,14 +18,15 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
 upb_tile_EQUIV_LIBS = $(EQUIV_CELL_LIBS)
 upb_top_EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib
 upb_top_EQUIV_BOXES := upb_tile
-upb_top_EQUIV_BOX_LIBS = $(TILE_SLOW_LIB)
+upb_top_EQUIV_BOX_LIBS = $(FINAL_TILE_SLOW_LIB)
 upb_tile_EQUIV_CLOCKS := core_clk
 upb_top_EQUIV_CLOCKS := core_clk cfg_clk
 
 # The final report writes the routed netlist beside 6_final.odb, without the cells that have no
-# logic. A placed netlist is given by name (build/checks/netlists/upb_tile_3_place.v).
-upb_tile_EQUIV_NETLIST ?= $(upb_tile_RESULTS)/$(EQUIV_STAGE).v
-upb_top_EQUIV_NETLIST ?= $(upb_top_RESULTS)/$(EQUIV_STAGE).v
+# logic, in the layouts that VARIANT names (flow/eco.mk). A placed netlist is given by name
+# (build/checks/base/netlists/upb_tile_3_place.v).
+upb_tile_EQUIV_NETLIST ?= $(upb_tile_FINAL)/$(EQUIV_STAGE).v
+upb_top_EQUIV_NETLIST ?= $(upb_top_FINAL)/$(EQUIV_STAGE).v
 upb_tile_EQUIV_STAGES ?= build/upb_tile/synth/stages
 upb_top_EQUIV_STAGES ?= build/upb_top/synth/stages
 
