@@ -8,6 +8,8 @@ ECO_WORK := build/eco
 RECOVERY_SETUP_MARGIN := 5
 RECOVERY_HOLD_MARGIN := 5
 RECOVERY_PORT_HOLD_MARGIN := 35
+RECOVERY_INPUT_HOLD_MARGIN := 16
+RECOVERY_FLAT_HOLD_MARGIN := 2
 # Rounds of hold-buffer selection, each over both modes and both corners.
 RECOVERY_HOLD_ROUNDS := 4
 
@@ -81,7 +83,7 @@ $$($(1)_ECO_RESULTS)/6_0_swap.odb: $$($(1)_ECO_SWAP_FROM) $$($(1)_ECO_SWAP_SPEF)
 		$$($(1)_ECO_CONTEXT)
 	mkdir -p $$(@D) $$($(1)_ECO_LOGS) $$($(1)_ECO_REPORTS)
 	RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) ECO_ODB=$$< ECO_SPEF='$$($(1)_ECO_SWAP_SPEF)' \
-	  ECO_SDC=constraints/$(1).func.sdc ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' ECO_CONTEXT=$$($(1)_ECO_CONTEXT) \
+	  ECO_SDC=constraints/$(1).func.sdc ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' ECO_CONTEXT='$$($(1)_ECO_CONTEXT)' \
 	  ECO_REPORT=$$($(1)_ECO_REPORTS)/swap.txt ECO_OUT_ODB=$$@ \
 	  $$(call pnr_script,flow/scripts/eco_vt_swap.tcl) > $$($(1)_ECO_LOGS)/6_0_swap.log 2>&1 \
 	  || { tail -20 $$($(1)_ECO_LOGS)/6_0_swap.log; exit 1; }
@@ -89,7 +91,7 @@ $$($(1)_ECO_RESULTS)/6_0_swap.odb: $$($(1)_ECO_SWAP_FROM) $$($(1)_ECO_SWAP_SPEF)
 # The last round: fill and supplies once more, with nothing left to route.
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_RESULTS)/6_0_swap.odb flow/scripts/eco_route.tcl \
 		$(ECO_SCRIPTS) $$($(1)_ECO_GRT_TCL)
-	ECO_ODB=$$< ECO_REMOVED= ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' \
+	ECO_ODB=$$< ECO_REMOVED= ECO_RESIZED= ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' \
 	  ECO_GRT_TCL='$$($(1)_ECO_GRT_TCL)' ECO_REPORTS=$$($(1)_ECO_REPORTS) FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  ECO_OUT_ODB=$$@ $$(call pnr_script,flow/scripts/eco_route.tcl) > $$($(1)_ECO_LOGS)/6_1_eco_route.log 2>&1 \
 	  || { tail -20 $$($(1)_ECO_LOGS)/6_1_eco_route.log; exit 1; }
@@ -111,10 +113,23 @@ endef
 # THE TOP'S SLACK AT THE TILE'S PINS
 # Read from the top of 1.0 with the tile's views of 1.0, so that the tile's ECO spends on a port
 # path no more than the top has to spare there.
-upb_tile_ECO_CONTEXT := $(ECO_WORK)/upb_tile/top_context.csv
-upb_top_ECO_CONTEXT :=
+upb_tile_ECO_CONTEXT := $(ECO_WORK)/upb_tile/top_context.csv $(ECO_WORK)/upb_tile/flat_context.csv
+upb_top_ECO_CONTEXT := $(ECO_WORK)/upb_top/flat_context.csv
 
-$(upb_tile_ECO_CONTEXT): $(upb_top_RESULTS)/6_final.odb $(call base_parasitics,upb_top)/SS.spef $(upb_top_RESULTS)/6_final.spef \
+# Flat timing of 1.0 at SS, within 200 ps, for the endpoints inside the tile and those of the top:
+# flat timing read a register of the tile's load/store queue 28 ps below the tile's own timing of
+# it, and it counts the top's port budgets from the mean clock of every register, tiles included.
+$(ECO_WORK)/upb_tile/flat_context.csv $(ECO_WORK)/upb_top/flat_context.csv: $(upb_top_RESULTS)/6_final.v $(upb_top_RESULTS)/6_final.spef \
+		$(upb_tile_RESULTS)/6_final.v $(upb_tile_RESULTS)/6_final.spef constraints/upb_top.func.sdc \
+		flow/scripts/eco_flat_context.tcl $(ECO_SCRIPTS) $(SRAM_LIBS)
+	mkdir -p $(@D)
+	ECO_CORNER=slow ECO_SIDE=max ECO_BLOCK=upb_tile ECO_TOP=upb_top ECO_WINDOW=200 ECO_SCOPE=$(if $(findstring upb_tile,$@),block,top) \
+	  ECO_NETLIST=$(upb_top_RESULTS)/6_final.v ECO_SPEF=$(upb_top_RESULTS)/6_final.spef \
+	  ECO_BLOCK_NETLIST=$(upb_tile_RESULTS)/6_final.v ECO_BLOCK_SPEF=$(upb_tile_RESULTS)/6_final.spef \
+	  ECO_SDC=constraints/upb_top.func.sdc ECO_MACRO_LIBS='$(SRAM_LIBS)' ECO_OUT=$@ \
+	  $(call pnr_script,flow/scripts/eco_flat_context.tcl) > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
+
+$(ECO_WORK)/upb_tile/top_context.csv: $(upb_top_RESULTS)/6_final.odb $(call base_parasitics,upb_top)/SS.spef $(upb_top_RESULTS)/6_final.spef \
 		constraints/upb_top.func.sdc flow/scripts/eco_block_context.tcl $(ECO_SCRIPTS) $(SRAM_LIBS) $(TILE_SLOW_LIB)
 	mkdir -p $(@D)
 	ECO_BLOCK=upb_tile ECO_ODB=$< ECO_SPEF='$(call base_parasitics,upb_top)/SS.spef $(upb_top_RESULTS)/6_final.spef' \
@@ -125,17 +140,20 @@ $(upb_tile_ECO_CONTEXT): $(upb_top_RESULTS)/6_final.odb $(call base_parasitics,u
 # HOLD BUFFERS OF THE TOP
 # Each round of the selection times the top of 1.0 in both modes at both corners, one session each,
 # with the buffers of earlier rounds out, and a buffer leaves in this round if every session took
-# it out. The removals are then routed, and the flow's own extraction of the result timed again in
+# it out. A last round of each attempt gives the buffers that stay the smallest buffer of their
+# threshold where every session keeps the margin. The removals are then routed, and the flow's own extraction of the result timed again in
 # every mode and corner. The buffers whose joined nets lie on a hold path under the margin go back,
 # and the selection starts again with them kept.
 upb_top_ECO_HOLDS := $(ECO_WORK)/upb_top/holds
 upb_top_ECO_REMOVED := $(upb_top_ECO_HOLDS)/removed.txt
+upb_top_ECO_RESIZED := $(upb_top_ECO_HOLDS)/resized.txt
 RECOVERY_HOLD_ATTEMPTS := 4
 upb_top_ECO_HOLDS_ODB := $(call eco_results,upb_top)/6_0_holds.odb
 upb_top_ECO_HOLDS_SPEF := $(call eco_results,upb_top)/6_0_holds.spef
 
 # $(call hold_session,SCRIPT,MODE,CORNER,ODB,SPEFS,OUT,EXTRA)
 hold_session = RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) RECOVERY_PORT_HOLD_MARGIN=$(RECOVERY_PORT_HOLD_MARGIN) \
+	RECOVERY_INPUT_HOLD_MARGIN=$(RECOVERY_INPUT_HOLD_MARGIN) \
 	ECO_MODE=$(2) ECO_CORNER=$(3) ECO_ODB=$(4) ECO_SPEF="$(5)" ECO_SDC=constraints/upb_top.$(2).sdc \
 	ECO_MACRO_LIBS="$(SRAM_LIBS) $(ECO_TILE_VIEWS)/upb_tile_$(3).lib" ECO_ESTIMATES_TCL=$(upb_top_ESTIMATES_TCL) \
 	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_OUT=$(6) $(7) \
@@ -144,8 +162,9 @@ hold_session = RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) RECOVERY_PORT_HOLD_M
 $(upb_top_ECO_HOLDS_ODB) $(upb_top_ECO_HOLDS_SPEF) $(upb_top_ECO_REMOVED) &: $(upb_top_RESULTS)/6_final.odb \
 		$(upb_top_RESULTS)/6_final.spef $(call base_parasitics,upb_top)/SS.spef $(call base_parasitics,upb_top)/FF.spef \
 		constraints/upb_top.func.sdc constraints/upb_top.shift.sdc flow/scripts/eco_hold_select.tcl \
-		flow/scripts/eco_hold_check.tcl flow/scripts/eco_route.tcl scripts/eco_holds.py $(ECO_SCRIPTS) $(SRAM_LIBS) \
-		$(ECO_TILE_SLOW_LIB) $(ECO_TILE_FAST_LIB) $(upb_top_ECO_GRT_TCL)
+		flow/scripts/eco_hold_check.tcl flow/scripts/eco_route.tcl flow/scripts/eco_flat_context.tcl \
+		scripts/eco_holds.py $(ECO_SCRIPTS) $(SRAM_LIBS) $(ECO_TILE_SLOW_LIB) $(ECO_TILE_FAST_LIB) \
+		$(call eco_results,upb_tile)/6_final.v $(call eco_results,upb_tile)/6_final.spef $(upb_top_ECO_GRT_TCL)
 	rm -rf $(upb_top_ECO_HOLDS)
 	mkdir -p $(upb_top_ECO_HOLDS) $(upb_top_ECO_RESULTS) $(upb_top_ECO_LOGS) $(upb_top_ECO_REPORTS)
 	: > $(upb_top_ECO_HOLDS)/keep.txt
@@ -164,27 +183,51 @@ $(upb_top_ECO_HOLDS_ODB) $(upb_top_ECO_HOLDS_SPEF) $(upb_top_ECO_REMOVED) &: $(u
 	    cmp -s $$dir/removed.round$$((round - 1)) $$dir/removed.round$$round && break; \
 	  done; \
 	  cp $$dir/removed.round$$round $(upb_top_ECO_REMOVED); \
-	  ECO_ODB=$(upb_top_RESULTS)/6_final.odb ECO_REMOVED=$(upb_top_ECO_REMOVED) \
+	  for mode in func shift; do for corner in slow fast; do \
+	    spef=$(call base_parasitics,upb_top)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    $(call hold_session,flow/scripts/eco_hold_select.tcl,$$mode,$$corner,$(upb_top_RESULTS)/6_final.odb,$$spef \
+	      $(upb_top_RESULTS)/6_final.spef,$$dir/resize_$${mode}_$$corner.csv,ECO_REMOVED=$(upb_top_ECO_REMOVED) \
+	      ECO_KEEP=$(upb_top_ECO_HOLDS)/keep.txt ECO_RESIZE=1); \
+	  done; done; \
+	  python3 scripts/eco_holds.py --action resized --before $(upb_top_ECO_REMOVED) --out $(upb_top_ECO_RESIZED) \
+	    $$dir/resize_*.csv || exit 1; \
+	  ECO_ODB=$(upb_top_RESULTS)/6_final.odb ECO_REMOVED=$(upb_top_ECO_REMOVED) ECO_RESIZED=$(upb_top_ECO_RESIZED) \
 	    ECO_MACRO_LIBS='$(upb_top_ECO_MACRO_LIBS_slow)' ECO_GRT_TCL='$(upb_top_ECO_GRT_TCL)' \
 	    ECO_REPORTS=$(upb_top_ECO_REPORTS) FILL_CELLS='$(ECO_FILL_CELLS)' ECO_OUT_ODB=$(upb_top_ECO_HOLDS_ODB) \
-	    ECO_SPEF_OUT=$(upb_top_ECO_HOLDS_SPEF) ECO_JOINED_OUT=$$dir/joined.txt \
+	    ECO_SPEF_OUT=$(upb_top_ECO_HOLDS_SPEF) ECO_EXTRACT_TCL=flow/scripts/layer_rc.tcl ECO_JOINED_OUT=$$dir/joined.txt \
+	    ECO_DEF_OUT=$(upb_top_ECO_RESULTS)/6_0_holds.def ECO_VERILOG_OUT=$(upb_top_ECO_RESULTS)/6_0_holds.v \
 	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    $(call pnr_script,flow/scripts/eco_route.tcl) > $$dir/route.log 2>&1 || { tail -20 $$dir/route.log; exit 1; }; \
 	  grep -h '^ECO ' $$dir/route.log; cp $$dir/route.log $(upb_top_ECO_LOGS)/6_0_holds_route.log; \
 	  for mode in func shift; do for corner in slow fast; do \
 	    $(call hold_session,flow/scripts/eco_hold_check.tcl,$$mode,$$corner,$(upb_top_ECO_HOLDS_ODB),$(upb_top_ECO_HOLDS_SPEF),$$dir/check_$${mode}_$$corner.csv,); \
 	  done; done; \
+	  for corner in slow fast; do \
+	    ECO_CORNER=$$corner ECO_SIDE=min ECO_BLOCK=upb_tile ECO_TOP=upb_top ECO_SCOPE=top \
+	      ECO_WINDOW=$(RECOVERY_FLAT_HOLD_MARGIN) ECO_NETLIST=$(upb_top_ECO_RESULTS)/6_0_holds.v \
+	      ECO_SPEF=$(upb_top_ECO_HOLDS_SPEF) ECO_BLOCK_NETLIST=$(upb_tile_ECO_RESULTS)/6_final.v \
+	      ECO_BLOCK_SPEF=$(upb_tile_ECO_RESULTS)/6_final.spef ECO_SDC=constraints/upb_top.func.sdc \
+	      ECO_MACRO_LIBS='$(SRAM_LIBS)' ECO_OUT=$$dir/flat_$$corner.csv ECO_NETS_OUT=$$dir/flat_nets_$$corner.txt \
+	      $(call pnr_script,flow/scripts/eco_flat_context.tcl) > $$dir/flat_$$corner.log 2>&1 \
+	      || { tail -20 $$dir/flat_$$corner.log; exit 1; }; \
+	    echo "ECO FLAT $$corner: $$(($$(wc -l < $$dir/flat_$$corner.csv) - 1)) hold endpoints under $(RECOVERY_FLAT_HOLD_MARGIN) ps"; \
+	  done; \
 	  cp $(upb_top_ECO_HOLDS)/keep.txt $$dir/keep.before; \
 	  python3 scripts/eco_holds.py put-back --joined $$dir/joined.txt --keep $(upb_top_ECO_HOLDS)/keep.txt \
-	    $$dir/check_*.csv || exit 1; \
+	    $$dir/check_*.csv $$dir/flat_nets_*.txt || exit 1; \
 	  if cmp -s $$dir/keep.before $(upb_top_ECO_HOLDS)/keep.txt; then settled=1; break; fi; \
 	done; \
 	test $$settled = 1 || { echo "ECO ERROR hold paths under the margin after $(RECOVERY_HOLD_ATTEMPTS) attempts"; exit 1; }
 
 upb_tile_ECO_SWAP_FROM = $(upb_tile_RESULTS)/6_final.odb
 upb_tile_ECO_SWAP_SPEF = $(call base_parasitics,upb_tile)/SS.spef $(upb_tile_RESULTS)/6_final.spef
+# Sign-off's parasitics of the routed removals, for the top's swaps.
+upb_top_HOLDS_SIGNOFF_SPEF := $(ECO_WORK)/upb_top/holds_signoff/parasitics/SS.spef
+$(upb_top_HOLDS_SIGNOFF_SPEF): $(upb_top_ECO_HOLDS_ODB)
+	$(SIGNOFF) run signoff/upb_top_eco.toml -D layout=6_0_holds --only parasitics --out $(ECO_WORK)/upb_top/holds_signoff
+
 upb_top_ECO_SWAP_FROM = $(upb_top_ECO_HOLDS_ODB)
-upb_top_ECO_SWAP_SPEF = $(upb_top_ECO_HOLDS_SPEF) $(call base_parasitics,upb_top)/SS.spef
+upb_top_ECO_SWAP_SPEF = $(upb_top_ECO_HOLDS_SPEF) $(upb_top_HOLDS_SIGNOFF_SPEF)
 
 $(eval $(call eco_rules,upb_tile))
 $(eval $(call eco_rules,upb_top))
@@ -247,7 +290,7 @@ eco-report: eco-leakage scripts/eco_report.py scripts/check_targets.py
 	python3 scripts/eco_report.py --classes build/hold/base/6_final/buffers.csv --leakage $(LEAKAGE_DIR) --record runs/signoff.csv \
 	  --tile-report $(ECO_SIGNOFF)/upb_tile-eco/report.json --top-report $(ECO_SIGNOFF)/upb_top-eco/report.json \
 	  --tile-swaps $(upb_tile_ECO_REPORTS)/swap.txt --top-swaps $(upb_top_ECO_REPORTS)/swap.txt \
-	  --removed $(upb_top_ECO_REMOVED) --selection $(upb_top_ECO_HOLDS) \
+	  --removed $(upb_top_ECO_REMOVED) --resized $(upb_top_ECO_RESIZED) --selection $(upb_top_ECO_HOLDS) \
 	  --tile-def $(upb_tile_RESULTS)/6_final.def --tile-eco-def $(upb_tile_ECO_RESULTS)/6_final.def \
 	  --top-def $(upb_top_RESULTS)/6_final.def --top-eco-def $(upb_top_ECO_RESULTS)/6_final.def \
 	  --route-log $(upb_top_ECO_LOGS)/6_0_holds_route.log --out $(ECO_WORK)/report.rst

@@ -115,7 +115,7 @@ arc-cases:
 CORRELATION_PORTS := nd_tvalid nd_tdata[0] nd_tdata[127] nd_tuser[8] nd_credit nd_rel_valid nd_rel_slot[8] \
 	pt_tvalid pt_tdata[127] pt_tlast pt_credit rs_tready rs_tvalid rs_tdata[0] rs_tdata[127] rs_tlast \
 	axil_awvalid axil_wdata[31] axil_araddr[0] axil_arready axil_rdata[31] axil_bvalid irq
-LAYOUT_RUN ?= top_route_33
+LAYOUT_RUN ?= $(if $(filter eco,$(VARIANT)),eco_4,top_route_33)
 
 correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts/correlate_views.py scripts/liberty.py
 	python3 scripts/correlate_views.py --run $(LAYOUT_RUN) --sdc $(HANDOFF_DIR)/upb_top.func.sdc \
@@ -128,10 +128,13 @@ correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts
 # INTEGRATION NOTES
 # The generated tables of doc/integration.rst, from the hand-off, the flat timing comparison and
 # the reports of the whole sign-off of both levels.
+# Release 1.1's notes read the ECO configuration's runs, 1.0's (VARIANT=base) the base ones.
 SIGNOFF_REPORTS := build/signoff
+RELEASE_SUFFIX := $(if $(filter eco,$(VARIANT)),-eco)
+RELEASE_CONFIG := signoff/upb_top$(if $(filter eco,$(VARIANT)),_eco).toml
 integration_figures = python3 scripts/integration_figures.py --doc doc/integration.rst --lef $(HANDOFF_LEF) \
-	--shapes $(TOP_VIEWS)/upb_top.shapes --config signoff/upb_top.toml --pending signoff/pending \
-	--top-report $(SIGNOFF_REPORTS)/upb_top --tile-report $(SIGNOFF_REPORTS)/upb_tile \
+	--shapes $(TOP_VIEWS)/upb_top.shapes --config $(RELEASE_CONFIG) --pending signoff/pending \
+	--top-report $(SIGNOFF_REPORTS)/upb_top$(RELEASE_SUFFIX) --tile-report $(SIGNOFF_REPORTS)/upb_tile$(RELEASE_SUFFIX) \
 	--netlist $(HANDOFF_DIR)/upb_top.v --netlist $(HANDOFF_DIR)/upb_tile.v --correlation $(HANDOFF_DIR)/correlation.rst \
 	--package-timing $(HANDOFF_DIR)/timing/upb_top_slow.log $(HANDOFF_DIR)/timing/upb_top_fast.log
 

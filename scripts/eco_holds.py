@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
-ACTIONS = {"removed", "kept", "refused", "untimed"}
+ACTIONS = {"removed", "resized", "kept", "refused", "untimed"}
 
 
 class SelectionError(Exception):
@@ -67,6 +67,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--action", choices=("removed", "resized"), default="removed",
+                        help="resized: a round that only resizes, whose list holds its own buffers alone")
     parser.add_argument("sessions", type=Path, nargs="+")
     args = parser.parse_args()
     try:
@@ -86,6 +88,11 @@ def main():
                 raise SelectionError(f"session {key} lists other buffers")
             if names & set(before):
                 raise SelectionError(f"session {key} lists buffers removed before")
+        if args.action == "resized":
+            new = sorted(name for name in names if all(actions[name] == "resized" for actions in by_session.values()))
+            args.out.write_text("".join(f"{name}\n" for name in new))
+            print(f"eco_holds: {len(new)} kept buffers take the smaller master in every session")
+            return 0
         # A buffer on no timed path in any session delays nothing that is checked.
         new = sorted(name for name in names
                      if all(actions[name] in ("removed", "untimed") for actions in by_session.values())

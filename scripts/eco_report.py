@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--tile-swaps", type=Path, required=True)
     parser.add_argument("--top-swaps", type=Path, required=True)
     parser.add_argument("--removed", type=Path, required=True)
+    parser.add_argument("--resized", type=Path, required=True)
     parser.add_argument("--selection", type=Path, required=True)
     parser.add_argument("--classes", type=Path, required=True)
     parser.add_argument("--tile-def", type=Path, required=True)
@@ -152,6 +153,9 @@ def main():
         if not args.removed.is_file() or not args.classes.is_file() or not args.route_log.is_file():
             raise ReportError("missing removal list, hold classes or the ECO's routing log")
         removed = [line.strip() for line in args.removed.read_text().splitlines() if line.strip()]
+        if not args.resized.is_file():
+            raise ReportError(f"missing {args.resized}")
+        resized = [line.strip() for line in args.resized.read_text().splitlines() if line.strip()]
         with args.classes.open(newline="") as handle:
             classes = {row["buffer"]: (row["class"], float(row["area_um2"])) for row in csv.DictReader(handle)}
         unknown = [name for name in removed if name not in classes]
@@ -210,6 +214,7 @@ def main():
              f"{int(figures.get('nets_rerouted', -1))}"),
         ]
         if level == "upb_top":
+            rows.append(("hold buffers removed, taken down to BUFx2", "", f"{len(removed)}, {len(resized)}"))
             rows.append(("router violations after the ECO's detailed routing", "", str(violations)))
         lines += [level, "-" * len(level), "", ".. list-table::", "   :header-rows: 1", "",
                   "   * - figure", "     - 1.0", "     - 1.1"]

@@ -64,15 +64,22 @@ if {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP) ne "" && [file exists $::e
 }
 
 # MARGIN BY PATH
-# The AXI4-Lite inputs carry the cfg_clk port wire's gap in shift mode, so paths from them keep a
-# margin of their own there.
-set port_margin $margin
-set port_pins [dict create]
+# At FF, paths from the core_clk data inputs keep a margin of their own: flat timing counts their
+# budgets from the mean clock of every register, tiles included, which it reads earlier than the
+# top's registers alone. The AXI4-Lite inputs carry the cfg_clk port wire's gap in shift mode.
+set rules {}
+if {$corner eq "fast"} {
+  set core_inputs [get_ports -quiet {nd_* pt_* rs_tready core_rst_n}]
+  lappend rules [list $core_inputs $::env(RECOVERY_INPUT_HOLD_MARGIN)]
+}
 if {$mode eq "shift"} {
-  set port_margin $::env(RECOVERY_PORT_HOLD_MARGIN)
-  foreach pin [get_fanout -from [get_ports axil_*] -flat] {
-    dict set port_pins [get_full_name $pin] 1
-  }
+  lappend rules [list [get_ports axil_*] $::env(RECOVERY_PORT_HOLD_MARGIN)]
+}
+set reach {}
+foreach rule $rules {
+  set pins [dict create]
+  foreach pin [get_fanout -from [lindex $rule 0] -flat] { dict set pins [get_full_name $pin] 1 }
+  lappend reach $pins
 }
 
 proc buffer_delay {name} {
@@ -91,6 +98,34 @@ proc slack_through {name {from {}}} {
   if {$path eq ""} { return "" }
   get_property $path slack
 }
+
+# A buffer that stays can take the smallest buffer of its threshold, for less area, where the
+# hold paths through it keep their margin; at light loads BUFx2 is the faster one.
+proc smaller_master {name} {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^BUFx(3|4|4f|5|6f)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} { return "" }
+  return BUFx2_ASAP7_75t_$vt
+}
+
+proc hold_need {name slack_name delay} {
+  upvar 1 rules rules reach reach margin margin
+  set need $margin
+  set without [expr {$slack_name - $delay}]
+  foreach rule $rules pins $reach {
+    if {![dict exists $pins $name/A]} continue
+    lassign $rule ports rule_margin
+    set rule_slack [slack_through $name [list -from $ports]]
+    if {$rule_slack eq ""} continue
+    set rule_without [expr {$rule_slack - $delay}]
+    if {$rule_without - $rule_margin < $without - $need} {
+      set without $rule_without
+      set need $rule_margin
+    }
+  }
+  list $without $need
+}
+
+set resizing [expr {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE)}]
 
 # GREEDY REMOVAL
 # In the same order in every mode and corner, a buffer comes out where the worst hold path through
@@ -111,18 +146,25 @@ foreach name $holds {
     puts $channel "$name,untimed,,[format %.2f $delay],,$margin"
     continue
   }
-  set need $margin
-  set without [expr {$slack - $delay}]
-  if {[dict exists $port_pins $name/A]} {
-    set port_slack [slack_through $name [list -from [get_ports axil_*]]]
-    if {$port_slack ne ""} {
-      set port_without [expr {$port_slack - $delay}]
-      if {$port_without - $port_margin < $without - $need} {
-        set without $port_without
-        set need $port_margin
+  if {$resizing} {
+    # The resizing round keeps every buffer and tries the smaller master in place.
+    set target [smaller_master $name]
+    set action kept
+    if {$target ne ""} {
+      set master [get_property [get_cells $name] ref_name]
+      replace_cell [get_cells $name] [get_lib_cells */$target]
+      lassign [hold_need $name [slack_through $name] 0.0] after need
+      if {$after >= $need} {
+        set action resized
+        incr taken
+      } else {
+        replace_cell [get_cells $name] [get_lib_cells */$master]
       }
     }
+    puts $channel "$name,$action,[format %.2f $slack],[format %.2f $delay],,$margin"
+    continue
   }
+  lassign [hold_need $name $slack $delay] without need
   if {$without < $need} {
     set action kept
   } elseif {[remove_hold $name]} {

@@ -70,6 +70,29 @@ foreach load $loads_of_removed {
   dict set touched [$net getName] $net
   dict lappend joined [$net getName] $buffer
 }
+# Hold buffers that take the smallest buffer of their threshold move their pins, so their nets are
+# routed again too.
+if {[info exists ::env(ECO_RESIZED)] && $::env(ECO_RESIZED) ne ""} {
+  eco_need_files [list $::env(ECO_RESIZED)]
+  set channel [open $::env(ECO_RESIZED)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { eco_fail "resized cell $name is not in $::env(ECO_ODB)" }
+    if {![regexp {^BUFx[0-9f]+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      eco_fail "$name is no buffer to resize"
+    }
+    replace_cell [get_cells $name] [get_lib_cells */BUFx2_ASAP7_75t_$vt]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+      dict lappend joined [$net getName] $name
+    }
+  }
+  close $channel
+}
+
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -91,6 +114,16 @@ global_connect
 check_placement
 
 write_db $::env(ECO_OUT_ODB)
+if {[info exists ::env(ECO_DEF_OUT)] && $::env(ECO_DEF_OUT) ne ""} { write_def $::env(ECO_DEF_OUT) }
+if {[info exists ::env(ECO_VERILOG_OUT)] && $::env(ECO_VERILOG_OUT) ne ""} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(ECO_VERILOG_OUT)
+}
 
 # Each joined net with the buffers that it replaced, for the check after routing.
 if {[info exists ::env(ECO_JOINED_OUT)] && $::env(ECO_JOINED_OUT) ne ""} {
@@ -99,8 +132,11 @@ if {[info exists ::env(ECO_JOINED_OUT)] && $::env(ECO_JOINED_OUT) ne ""} {
   close $channel
 }
 
-# The flow's own extraction of the routed result, as the final report makes it.
+# The flow's own extraction of the routed result, as the final report makes it: the platform's
+# layer values and the level's own hook first, since the extraction takes its resistances from them.
 if {[info exists ::env(ECO_SPEF_OUT)] && $::env(ECO_SPEF_OUT) ne ""} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  foreach script $::env(ECO_EXTRACT_TCL) { source $script }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF_OUT)

@@ -66,34 +66,48 @@ proc put_back {names} {
   return $count
 }
 
-# PORTS THAT THE TOP LEANS ON
-# Where the top's slack at a pin is below the tile's own, a path through that port may lose only
-# the top's slack beyond the margin (eco_block_context.tcl), so that the top still meets it.
+# SLACK THAT THE TOP AND FLAT TIMING LEAN ON
+# Each context file gives, for a port or an endpoint inside this level, the worst slack that the
+# level above reads there: the top's at a pin of the tile (eco_block_context.tcl), or flat timing's
+# at a register inside it (eco_flat_context.tcl). Where that is below this level's own slack, a
+# path through the port or to the endpoint may lose only that slack beyond the margin.
 set floors [dict create]
 if {[info exists ::env(ECO_CONTEXT)] && $::env(ECO_CONTEXT) ne ""} {
-  eco_need_files [list $::env(ECO_CONTEXT)]
-  set channel [open $::env(ECO_CONTEXT)]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    lassign [split $line ,] name top_slack
-    set port [get_ports -quiet $name]
-    if {$port eq ""} { eco_fail "context port $name is not a port here" }
-    set own [get_property $port slack_max]
+  eco_need_files $::env(ECO_CONTEXT)
+  set above [dict create]
+  foreach file $::env(ECO_CONTEXT) {
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line ,] name slack
+      if {![dict exists $above $name] || $slack < [dict get $above $name]} { dict set above $name $slack }
+    }
+    close $channel
+  }
+  dict for {name slack} $above {
+    set object [get_ports -quiet $name]
+    if {$object eq ""} { set object [get_pins -quiet $name] }
+    if {$object eq ""} { eco_fail "context name $name is no port or pin here" }
+    set own [get_property $object slack_max]
     if {$own eq "" || $own eq "INF"} continue
-    set loss [expr {max(0.0, min($own, $top_slack) - $margin)}]
-    set floor [expr {$own - $loss}]
+    set floor [expr {$own - max(0.0, min($own, $slack) - $margin)}]
     if {$floor > $margin} { dict set floors $name $floor }
   }
-  close $channel
-  puts "ECO [dict size $floors] ports keep more than the margin for the top"
+  puts "ECO [dict size $floors] ports and endpoints keep more than the margin for the level above"
 }
 
-proc short_ports {floors} {
+proc short_context {floors} {
   set cells {}
   dict for {name floor} $floors {
-    set port [get_ports $name]
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    foreach path [find_timing_paths $side $port -path_delay max -slack_max $floor -group_path_count 1000 \
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+      set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      set object $port
+    } else {
+      set side -to
+      set object [get_pins $name]
+    }
+    foreach path [find_timing_paths $side $object -path_delay max -slack_max $floor -group_path_count 1000 \
         -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -138,7 +152,7 @@ foreach spare {200 120 80 50 35 25 18 12 8 5 3 1.5 0} {
         lappend late [get_full_name [get_property $pin instance]]
       }
     }
-    lappend late {*}[short_ports $floors]
+    lappend late {*}[short_context $floors]
     set over {}
     foreach name [electrical_drivers] {
       if {$name ni $start_electrical} { lappend over $name }
@@ -174,9 +188,9 @@ dict for {name master} $swapped {
   if {$now eq $master} continue
   regexp {_ASAP7_75t_(R|L|SL)$} $master -> from
   regexp {_ASAP7_75t_(R|L|SL)$} $now -> to
-  dict incr moves "${from}_${to}"
+  dict incr moves "swapped_${from}_${to}"
 }
-dict for {move count} $moves { puts $report "swapped_$move $count" }
+dict for {move count} $moves { puts $report "$move $count" }
 close $report
 
 set list [open $::env(ECO_REPORT).cells w]
