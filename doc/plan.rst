@@ -509,6 +509,84 @@ the tile's ports in any cycle of the testbench or the schedule, but both change 
 The tile's layout from this RTL was then routed as tile_route_6 and the top took its views in
 top_route_33, and both signed off in the release run of 8103d83 (runs/release_3.rst).
 
+Recovery ECO
+------------
+
+Release 1.1 is an ECO on the routed databases of release 1.0 (tile_route_6 and top_route_33),
+which the flow still builds exactly. It keeps the RTL, the constraints, the outline, the pins
+and the clock tree, and takes back leakage and hold-buffer area that closure left behind
+(``flow/eco.mk``, variant ``eco``). Its steps are:
+
+* The tile raises thresholds one step at a time (SLVT to LVT, LVT to RVT) on its
+  combinational cells and port buffers where setup at SS allows. Cells go in batches from
+  wide spare slack to narrow, and a batch's cells on any path under the margin, or driving a
+  pin over a slew, capacitance or fanout limit, go back. Flops, clock gates, clock-tree cells,
+  ties, taps and fill keep their masters. The three thresholds of a cell share one footprint
+  and pin shapes, so no wire moves.
+* The levels above the tile lean on its slack in two ways, and the tile's ECO spends on a port
+  path or an endpoint only what they have beyond the margin. The top of 1.0, timed with the
+  tile's views, gives the slack at each tile pin, worst over the twelve copies. Without this
+  the top's path into dsp_node[23] of tile 11 fell to -2.9 ps on the ECO tile's view. Flat
+  timing of 1.0 gives the slack of each register inside the tile within 200 ps, worst over the
+  copies. It read a register of the load/store queue 28 ps below the tile's own timing, and
+  without this flat timing of the ECO read -18.7 ps there. The window covers the widest spare
+  slack that a batch of swaps may spend (200 ps), so that no register that flat timing reads
+  below its own slack goes without a floor.
+* The tile's views are written again from the ECO tile, one corner a session.
+* The top selects hold buffers to remove in both modes at both corners, one session each. In
+  each session a buffer comes out where the worst hold path through it, less the buffer's own
+  delay, keeps the margin. The timer follows each removal, with the joined net estimated from
+  the placement, so a second buffer on the same path sees the first one gone. A buffer leaves
+  when every session took it out, and the rounds repeat until none does.
+* The removals are routed: incremental global routing, the joined nets' wires destroyed and
+  routed again, filler cells in the gaps and the supplies connected again. The flow's own
+  extraction of the result is then timed in every mode and corner, and flat timing with the
+  ECO tiles at both corners. The buffers whose joined nets lie on a hold path under the margin
+  go back, and the selection starts again with them kept.
+* Before the removals are routed, a last round of each attempt tries the smallest buffer of
+  the same threshold (BUFx2) in place of each hold buffer that stays, in every mode and corner,
+  and keeps it where every session reads the margin through it. BUFx2 takes less area, but at
+  the light loads of most hold buffers it is the faster of the two (11.3 ps against 16.4 ps for
+  BUFx4), so the round judges it on hold; setup is judged where the swaps start, which stop
+  if it is under the margin. A first trial that resized in the swap stage, by setup slack
+  alone, lowered flat hold at FF on the particle inputs.
+* The top then raises thresholds as the tile did, on the rerouted layout, with sign-off's
+  extraction of it (``signoff run --only parasitics`` on the routed removals) and the flow's
+  own, and with flat timing of 1.0 giving the slack of the top's own endpoints. The detailed
+  router moves neighbours of the rerouted nets too: without sign-off's extraction of the new
+  wires, an SRAM read path of the particle buffer signed off at -10.2 ps.
+
+Every decision takes the worse of two extractions of the same layout, sign-off's and the
+flow's own, each in a timing scene of its own. On the layouts of 1.0 the ECO's sessions read
+the worst setup and hold slack of each level within 1.1 ps of sign-off's report. The flow's
+extraction reads wire capacitance about 10% above sign-off's (median over the tile's nets, 25%
+on the clock leaves), and a first tile ECO judged on sign-off's parasitics alone signed off at
++5.5 ps while the flow's extraction read -16.0 ps. Flat timing and the hand-off SPEF use the
+flow's extraction, so both must hold.
+
+The margins are:
+
+* Setup, 5 ps. Flat timing of 1.0 read its worst setup at SS 2.1 ps below the tile's own
+  sign-off (+15.4 against +17.5 ps), and the ECO's sessions are within 1.1 ps of sign-off.
+  That leaves 1.8 ps in hand. Paths on which flat timing reads less than the level itself are
+  held by the flat slack above, not by this margin.
+* Hold, 5 ps. Flat timing of 1.0 read FF hold 1.0 ps below the top's sign-off. Joined nets are
+  timed on estimates in the selection and on the flow's extraction in the check after
+  routing, and on one SRAM input sign-off read 2.8 ps less than that check.
+* Hold at FF on paths from the core_clk data inputs, 16 ps. Flat timing counts the input
+  budgets from the mean clock arrival of every register, the tiles' included, and at FF that
+  reference is 13.8 ps earlier than the top's registers alone, which sign-off uses. With flat
+  timing's own 2 ps in the check after routing, these paths keep 16 ps at the top.
+* Hold on the AXI4-Lite inputs in shift mode, 35 ps: the general margin plus the 30 ps that
+  the routed repair of 1.0 kept there for the cfg_clk port wire, which the flow's extraction
+  reads 4.4 fF lighter than sign-off.
+
+The flow's repair margin (10 ps after routing) is not used here. Each ECO configuration
+(``signoff/upb_tile_eco.toml``, ``signoff/upb_top_eco.toml``) has the locked limits, a frozen
+table whose start is 1.0's routed DEF, and goals for the workload's power. The removed buffers
+are listed under the top's except, written by ``make eco-except`` and held to the ECO's own list
+by ``make eco-except-check``.
+
 Verification
 ------------
 
