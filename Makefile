@@ -69,6 +69,7 @@ unit-tests:
 	python3 tests/abstract/run_abstract.py
 	python3 tests/band_capacity/run_band_capacity.py
 	python3 tests/flow_slack/run_flow_slack.py
+	python3 tests/eco/run_eco_scripts.py
 	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
 	scripts/run_unit.sh xbar upb_xbar_tb tests/xbar/files.f "^BENCH PASS" \
