@@ -12,6 +12,9 @@ RECOVERY_INPUT_HOLD_MARGIN := 16
 RECOVERY_FLAT_HOLD_MARGIN := 2
 # Rounds of hold-buffer selection, each over both modes and both corners.
 RECOVERY_HOLD_ROUNDS := 4
+# Flat setup at SS after the swaps, and the attempts that hold more cells where it misses.
+RECOVERY_FLAT_SETUP_MARGIN := 2
+RECOVERY_SWAP_ATTEMPTS := 4
 
 # $(call eco_results,LEVEL)
 eco_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/eco
@@ -77,16 +80,39 @@ $(call base_parasitics,$(1))/SS.spef $(call base_parasitics,$(1))/FF.spef &: $$(
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(ECO_WORK)/$(1)/base_signoff
 
 # Thresholds up where setup at SS allows. Only masters change, so the wires and their parasitics
-# stay those of the layout that the swaps start from.
+# stay those of the layout that the swaps start from. Flat timing at SS then times the result with
+# the other level in place; the level's cells on paths under its margin keep their thresholds, and
+# the swaps start again.
 $$($(1)_ECO_RESULTS)/6_0_swap.odb: $$($(1)_ECO_SWAP_FROM) $$($(1)_ECO_SWAP_SPEF) \
 		constraints/$(1).func.sdc flow/scripts/eco_vt_swap.tcl $(ECO_SCRIPTS) $$($(1)_ECO_MACRO_LIBS_slow) \
-		$$($(1)_ECO_CONTEXT)
+		$$($(1)_ECO_CONTEXT) flow/scripts/eco_flat_context.tcl constraints/upb_top.func.sdc $$($(1)_SWAP_FLAT_INPUTS)
 	mkdir -p $$(@D) $$($(1)_ECO_LOGS) $$($(1)_ECO_REPORTS)
-	RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) ECO_ODB=$$< ECO_SPEF='$$($(1)_ECO_SWAP_SPEF)' \
-	  ECO_SDC=constraints/$(1).func.sdc ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' ECO_CONTEXT='$$($(1)_ECO_CONTEXT)' \
-	  ECO_REPORT=$$($(1)_ECO_REPORTS)/swap.txt ECO_OUT_ODB=$$@ \
-	  $$(call pnr_script,flow/scripts/eco_vt_swap.tcl) > $$($(1)_ECO_LOGS)/6_0_swap.log 2>&1 \
-	  || { tail -20 $$($(1)_ECO_LOGS)/6_0_swap.log; exit 1; }
+	rm -f $$($(1)_ECO_REPORTS)/swap_flat_*; : > $$($(1)_ECO_REPORTS)/swap_held.txt
+	settled=0; \
+	for attempt in $$$$(seq 1 $(RECOVERY_SWAP_ATTEMPTS)); do \
+	  RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) ECO_ODB=$$< ECO_SPEF='$$($(1)_ECO_SWAP_SPEF)' \
+	    ECO_SDC=constraints/$(1).func.sdc ECO_MACRO_LIBS='$$($(1)_ECO_MACRO_LIBS_slow)' ECO_CONTEXT='$$($(1)_ECO_CONTEXT)' \
+	    ECO_KEEP_CELLS=$$($(1)_ECO_REPORTS)/swap_held.txt ECO_VERILOG_OUT=$$($(1)_ECO_RESULTS)/6_0_swap.v \
+	    ECO_REPORT=$$($(1)_ECO_REPORTS)/swap.txt ECO_OUT_ODB=$$@ \
+	    $$(call pnr_script,flow/scripts/eco_vt_swap.tcl) > $$($(1)_ECO_LOGS)/6_0_swap.log 2>&1 \
+	    || { tail -20 $$($(1)_ECO_LOGS)/6_0_swap.log; exit 1; }; \
+	  cp $$($(1)_ECO_LOGS)/6_0_swap.log $$($(1)_ECO_LOGS)/6_0_swap_$$$$attempt.log; \
+	  grep -h '^ECO done' $$($(1)_ECO_LOGS)/6_0_swap.log; \
+	  ECO_CORNER=slow ECO_SIDE=max ECO_BLOCK=upb_tile ECO_TOP=upb_top ECO_SCOPE=$$($(1)_SWAP_FLAT_SCOPE) \
+	    ECO_WINDOW=$(RECOVERY_FLAT_SETUP_MARGIN) ECO_NETLIST=$$($(1)_SWAP_FLAT_NETLIST) ECO_SPEF=$$($(1)_SWAP_FLAT_SPEF) \
+	    ECO_BLOCK_NETLIST=$$($(1)_SWAP_FLAT_BLOCK_NETLIST) ECO_BLOCK_SPEF=$$($(1)_SWAP_FLAT_BLOCK_SPEF) \
+	    ECO_SDC=constraints/upb_top.func.sdc ECO_MACRO_LIBS='$(SRAM_LIBS)' \
+	    ECO_OUT=$$($(1)_ECO_REPORTS)/swap_flat_$$$$attempt.csv ECO_CELLS_OUT=$$($(1)_ECO_REPORTS)/swap_flat_cells_$$$$attempt.txt \
+	    $$(call pnr_script,flow/scripts/eco_flat_context.tcl) > $$($(1)_ECO_LOGS)/6_0_swap_flat_$$$$attempt.log 2>&1 \
+	    || { tail -20 $$($(1)_ECO_LOGS)/6_0_swap_flat_$$$$attempt.log; exit 1; }; \
+	  misses=$$$$(($$$$(wc -l < $$($(1)_ECO_REPORTS)/swap_flat_$$$$attempt.csv) - 1)); \
+	  cells=$$$$(wc -l < $$($(1)_ECO_REPORTS)/swap_flat_cells_$$$$attempt.txt); \
+	  echo "ECO SWAP FLAT $(1) attempt $$$$attempt: $$$$misses endpoints of the level under $(RECOVERY_FLAT_SETUP_MARGIN) ps, $$$$cells cells of the level on such paths"; \
+	  if [ $$$$cells -eq 0 ]; then settled=1; break; fi; \
+	  cat $$($(1)_ECO_REPORTS)/swap_flat_cells_$$$$attempt.txt >> $$($(1)_ECO_REPORTS)/swap_held.txt; \
+	  sort -u -o $$($(1)_ECO_REPORTS)/swap_held.txt $$($(1)_ECO_REPORTS)/swap_held.txt; \
+	done; \
+	test $$$$settled = 1 || { echo "ECO ERROR flat setup under the margin after $(RECOVERY_SWAP_ATTEMPTS) attempts"; rm -f $$@; exit 1; }
 
 # The last round: fill and supplies once more, with nothing left to route.
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_RESULTS)/6_0_swap.odb flow/scripts/eco_route.tcl \
@@ -228,6 +254,21 @@ $(upb_top_HOLDS_SIGNOFF_SPEF): $(upb_top_ECO_HOLDS_ODB)
 
 upb_top_ECO_SWAP_FROM = $(upb_top_ECO_HOLDS_ODB)
 upb_top_ECO_SWAP_SPEF = $(upb_top_ECO_HOLDS_SPEF) $(upb_top_HOLDS_SIGNOFF_SPEF)
+
+# Flat timing after the swaps: the swapped tile in the top of 1.0, and the swapped top around the
+# ECO tile. The swaps move no wire, so the parasitics are those of the layout they start from.
+upb_tile_SWAP_FLAT_SCOPE := block
+upb_tile_SWAP_FLAT_NETLIST = $(upb_top_RESULTS)/6_final.v
+upb_tile_SWAP_FLAT_SPEF = $(upb_top_RESULTS)/6_final.spef
+upb_tile_SWAP_FLAT_BLOCK_NETLIST = $(upb_tile_ECO_RESULTS)/6_0_swap.v
+upb_tile_SWAP_FLAT_BLOCK_SPEF = $(upb_tile_RESULTS)/6_final.spef
+upb_tile_SWAP_FLAT_INPUTS = $(upb_top_RESULTS)/6_final.v $(upb_top_RESULTS)/6_final.spef $(upb_tile_RESULTS)/6_final.spef
+upb_top_SWAP_FLAT_SCOPE := top
+upb_top_SWAP_FLAT_NETLIST = $(upb_top_ECO_RESULTS)/6_0_swap.v
+upb_top_SWAP_FLAT_SPEF = $(upb_top_ECO_HOLDS_SPEF)
+upb_top_SWAP_FLAT_BLOCK_NETLIST = $(upb_tile_ECO_RESULTS)/6_final.v
+upb_top_SWAP_FLAT_BLOCK_SPEF = $(upb_tile_ECO_RESULTS)/6_final.spef
+upb_top_SWAP_FLAT_INPUTS = $(upb_tile_ECO_RESULTS)/6_final.v $(upb_tile_ECO_RESULTS)/6_final.spef
 
 $(eval $(call eco_rules,upb_tile))
 $(eval $(call eco_rules,upb_top))

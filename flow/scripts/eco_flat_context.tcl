@@ -60,6 +60,31 @@ if {[info exists ::env(ECO_NETS_OUT)] && $::env(ECO_NETS_OUT) ne ""} {
   close $channel
 }
 
+# The level's cells on those paths, several paths an endpoint, for the check of the swaps: a cell
+# that a swap slowed on a path that flat timing reads under the window keeps its threshold.
+if {[info exists ::env(ECO_CELLS_OUT)] && $::env(ECO_CELLS_OUT) ne ""} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay $side -slack_max $::env(ECO_WINDOW) -group_path_count 1000000 \
+      -endpoint_path_count 10] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set full [get_full_name [get_property $pin instance]]
+      set slash [string first / $full]
+      set in_copy [expr {$slash >= 0 && [dict exists $names [string range $full 0 $slash-1]]}]
+      if {$::env(ECO_SCOPE) eq "block"} {
+        if {!$in_copy} continue
+        set full [string range $full $slash+1 end]
+      } elseif {$in_copy} continue
+      dict set cells [string map {\\/ /} $full] 1
+    }
+  }
+  set channel [open $::env(ECO_CELLS_OUT) w]
+  foreach cell [lsort [dict keys $cells]] { puts $channel $cell }
+  close $channel
+  puts "ECO flat cells: [dict size $cells] cells of the $::env(ECO_SCOPE) on paths within $::env(ECO_WINDOW) ps"
+}
+
 set channel [open $::env(ECO_OUT) w]
 puts $channel "pin,flat_slack_ps"
 foreach pin [lsort -dictionary [dict keys $worst]] {

@@ -130,6 +130,19 @@ if {$start_setup < $margin} { eco_fail "setup starts at [format %.2f $start_setu
 # from wide spare slack to narrow, and a batch's cells on any path that then misses the margin, or
 # that drive a pin over a limit, go back.
 set cells [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} [eco_logic_cells]]
+# Cells that flat timing found on a path under its margin after an earlier attempt keep their
+# thresholds.
+if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne ""} {
+  eco_need_files [list $::env(ECO_KEEP_CELLS)]
+  set channel [open $::env(ECO_KEEP_CELLS)]
+  set held [dict create]
+  foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} { dict set held $name 1 }
+  }
+  close $channel
+  set cells [lmap inst $cells { if {[dict exists $held [get_full_name $inst]]} continue; set inst }]
+  puts "ECO [dict size $held] cells held by flat timing"
+}
 puts "ECO candidates [llength $cells]"
 set swapped [dict create]
 foreach spare {200 120 80 50 35 25 18 12 8 5 3 1.5 0} {
@@ -201,4 +214,15 @@ dict for {name master} $swapped {
 close $list
 
 write_db $::env(ECO_OUT_ODB)
+# The netlist for flat timing, without the masters that have no timing view, as the final report
+# writes it.
+if {[info exists ::env(ECO_VERILOG_OUT)] && $::env(ECO_VERILOG_OUT) ne ""} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[get_lib_cells -quiet */[$master getName]] eq ""} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(ECO_VERILOG_OUT)
+}
 puts "ECO done: setup [format %.2f $end_setup] ps"
