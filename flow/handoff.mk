@@ -3,6 +3,8 @@
 # Liberty at SS and FF, both routed netlists and their SPEF, and the SDC of each mode. The LEF and
 # the Liberty files are also committed in views/, and sign-off's rebuilt check holds the two equal.
 HANDOFF_DIR := build/handoff$(if $(filter base,$(VARIANT)),_base)
+# The release whose layouts the views come from, which each view's first line names.
+HANDOFF_RELEASE := $(if $(filter eco,$(VARIANT)),1.1 (the recovery ECO on the layouts of 1.0),1.0)
 TOP_VIEWS := build/upb_top/views_$(VARIANT)
 HANDOFF_LEF := $(HANDOFF_DIR)/upb_top.lef
 HANDOFF_LIBS := $(HANDOFF_DIR)/upb_top_slow.lib $(HANDOFF_DIR)/upb_top_fast.lib
@@ -52,7 +54,7 @@ $(TOP_VIEWS)/upb_top_fast.raw.lib: $(VIEWS_INPUTS) $(FINAL_TILE_FAST_LIB)
 
 $(HANDOFF_DIR)/upb_top_%.lib: $(TOP_VIEWS)/upb_top_%.raw.lib flow/scripts/stamp_view.py
 	mkdir -p $(@D)
-	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_top_views.tcl (make handoff), corner $*"
+	python3 flow/scripts/stamp_view.py $< $@ "flow/scripts/write_top_views.tcl (make handoff), corner $*, release $(HANDOFF_RELEASE)"
 
 # As for the tile, metal that touches a pin on its layer joins the pin first.
 $(TOP_VIEWS)/upb_top.pinned.lef: $(TOP_VIEWS)/upb_top.raw.lef flow/scripts/abstract_pins.py
@@ -60,7 +62,7 @@ $(TOP_VIEWS)/upb_top.pinned.lef: $(TOP_VIEWS)/upb_top.raw.lef flow/scripts/abstr
 
 $(HANDOFF_LEF): $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes flow/scripts/abstract_top.py
 	mkdir -p $(@D)
-	python3 flow/scripts/abstract_top.py $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes $@
+	python3 flow/scripts/abstract_top.py $(TOP_VIEWS)/upb_top.pinned.lef $(TOP_VIEWS)/upb_top.shapes $@ '$(HANDOFF_RELEASE)'
 
 # SDC OF EACH MODE
 # Written from the routed top with both corners loaded, so that the port budgets name their
@@ -115,7 +117,7 @@ arc-cases:
 CORRELATION_PORTS := nd_tvalid nd_tdata[0] nd_tdata[127] nd_tuser[8] nd_credit nd_rel_valid nd_rel_slot[8] \
 	pt_tvalid pt_tdata[127] pt_tlast pt_credit rs_tready rs_tvalid rs_tdata[0] rs_tdata[127] rs_tlast \
 	axil_awvalid axil_wdata[31] axil_araddr[0] axil_arready axil_rdata[31] axil_bvalid irq
-LAYOUT_RUN ?= $(if $(filter eco,$(VARIANT)),eco_4,top_route_33)
+LAYOUT_RUN ?= $(if $(filter eco,$(VARIANT)),eco_5,top_route_33)
 
 correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts/correlate_views.py scripts/liberty.py
 	python3 scripts/correlate_views.py --run $(LAYOUT_RUN) --sdc $(HANDOFF_DIR)/upb_top.func.sdc \

@@ -39,9 +39,10 @@ def outside(rect, hole):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail('usage: abstract_top.py PINNED.lef SHAPES OUT.lef')
-    pinned, shapes_path, out = (Path(name) for name in sys.argv[1:])
+    if len(sys.argv) not in (4, 5):
+        fail('usage: abstract_top.py PINNED.lef SHAPES OUT.lef [RELEASE]')
+    pinned, shapes_path, out = (Path(name) for name in sys.argv[1:4])
+    release = sys.argv[4] if len(sys.argv) == 5 else ''
     lines = pinned.read_text().split('\n')
     pins, _, obs = read(lines)
 
@@ -104,7 +105,7 @@ def main():
             kept[layer].append(part)
 
     # ABSTRACT
-    text = [GENERATOR]
+    text = [GENERATOR + (f', release {release}' if release else '')]
     macro = None
     for line in lines:
         words = line.split()
