@@ -312,7 +312,7 @@ ECO_SIGNOFF := build/signoff
 
 # $(call leakage_run,LEVEL,VARIANT,CORNER,ODB,SPEF,MACRO_LIBS)
 leakage_run = LEAKAGE_CORNER=$(3) LEAKAGE_ODB=$(4) LEAKAGE_SPEF=$(5) LEAKAGE_SDC=constraints/$(1).func.sdc \
-	LEAKAGE_MACRO_LIBS='$(6)' $(call pnr_script,flow/scripts/leakage.tcl) > $(LEAKAGE_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	LEAKAGE_MACRO_LIBS="$(6)" $(call pnr_script,flow/scripts/leakage.tcl) > $(LEAKAGE_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -20 $(LEAKAGE_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 
 eco-leakage: flow/scripts/leakage.tcl $(ECO_SCRIPTS)
