@@ -9,9 +9,14 @@ own logic and 14 SRAM macros, and it carries its own supply grid up to M9. What 
 ports and registers is specified in the interface note (Burzil-UPB interface), and the structure
 in the plan (Burzil-UPB plan).
 
-Every figure here comes from the layouts of record, top_route_33 on tile_route_6, which passed
-the whole sign-off (SIGNOFF PASS at both levels) in the release run of release 1.0 (8103d83,
-runs/release_3.rst) and again from a clean clone of 4c63610 (runs/release_4.rst). The tables
+These notes are for release 1.1. Every figure here comes from its layouts, eco_5: the recovery
+ECO on the layouts of release 1.0 (top_route_33 on tile_route_6), which keeps the function, the
+outline, the pins and the clock tree and takes back leakage and hold buffers (runs/eco_1.rst).
+Both ECO levels passed the whole sign-off (SIGNOFF PASS, upb_tile-eco and upb_top-eco) in the
+working tree of commit d5292f9; the release run from a clean clone is still to come. The
+hand-off views in views/ are 1.1's, and each names its release in its first line. Release
+1.0's views, signed off in the release run of 8103d83 (runs/release_3.rst), are rebuilt by
+``make handoff`` at that commit. The tables
 between the FIGURES markers are written by ``make integration-doc`` from the hand-off files, the
 sign-off reports and the flat timing logs, and ``make signoff`` ends by checking that they match
 its run. The rest of the text gives rules that do not follow the layout.
@@ -101,7 +106,7 @@ since a router takes an obstruction there for another net. The chip must reach e
 outside the die on the pin's own layer. M8 and M9 carry only the block's supply straps, given as
 the pins VDD and VSS. The abstract has no cut shapes. ``make abstract-route`` places the
 abstract in a test die, wires every signal pin out to the die's edge and routes it, and fails
-on any violation. On top_route_33 all 536 nets routed with none.
+on any violation. On eco_5 all 536 nets routed with none, as on top_route_33.
 
 Note that the M9 straps reach 9 nm beyond the north and south edges, as the grid was drawn, and
 the abstract gives them so.
@@ -211,7 +216,7 @@ below:
    * - upb_tile
      - VDD
      - 0.47
-     - 3.28
+     - 3.26
      - 0.6
      - _1932_
    * - upb_tile
@@ -245,19 +250,19 @@ It leaves out glitch power, since the activity comes from a simulation without c
    * - part
      - power (mW)
    * - whole block
-     - 216.3
+     - 215.3
    * - top, sequential
      - 21.1
    * - top, combinational
-     - 4.5
+     - 4.3
    * - top, clock tree
      - 11.0
    * - macros: 12 tiles and 14 SRAMs
-     - 179.7
+     - 178.9
    * - one tile, from its own workload
-     - 6.873
+     - 6.808
    * - leakage of the top
-     - 1.86
+     - 1.84
 
 .. END FIGURES power
 
@@ -290,7 +295,7 @@ the registers of both levels see the clock together.
    * - upb_top
      - core_clk
      - 496.1
-     - 7.8
+     - 7.9
      - 307.6
      - 9.5
    * - upb_top
@@ -493,15 +498,15 @@ these by the spread of the port registers around the mean.
      - sign-off setup (ps)
      - sign-off hold (ps)
    * - SS
-     - +15.3
-     - +35.3
-     - +20.5
-     - +35.4
+     - +5.0
+     - +26.8
+     - +5.0
+     - +26.5
    * - FF
-     - +158.1
-     - +10.5
-     - +169.9
-     - +11.5
+     - +146.9
+     - +5.0
+     - +157.8
+     - +2.2
 
 .. END FIGURES package
 
@@ -530,212 +535,212 @@ the table gives the one that binds in flat timing.
      - FF flat - view
    * - nd_tvalid
      - setup
-     - -177.2
-     - -178.6
-     - -1.4
-     - -154.6
-     - -155.9
-     - -1.3
+     - -229.6
+     - -231.5
+     - -1.9
+     - -176.5
+     - -177.7
+     - -1.2
    * - nd_tvalid
      - hold
-     - 294.7
-     - 296.2
-     - +1.5
-     - 224.2
-     - 225.7
+     - 339.3
+     - 341.0
+     - +1.7
+     - 245.3
+     - 246.7
      - +1.4
    * - nd_tdata[0]
      - setup
-     - -169.8
-     - -171.1
-     - -1.3
-     - -157.3
-     - -158.3
+     - -210.8
+     - -212.2
+     - -1.4
+     - -174.7
+     - -175.7
      - -1.0
    * - nd_tdata[0]
      - hold
-     - 297.1
-     - 298.4
+     - 327.2
+     - 328.5
      - +1.3
-     - 224.9
-     - 226.0
+     - 241.5
+     - 242.6
      - +1.1
    * - nd_tdata[127]
      - setup
-     - -174.5
-     - -175.1
-     - -0.7
-     - -157.6
-     - -158.6
-     - -1.0
-   * - nd_tdata[127]
-     - hold
-     - 296.6
-     - 297.9
-     - +1.3
-     - 225.6
-     - 226.6
-     - +1.1
-   * - nd_tuser[8]
-     - setup
+     - -216.0
+     - -216.6
+     - -0.6
+     - -175.2
      - -176.2
-     - -176.9
+     - -1.1
+   * - nd_tdata[127]
+     - hold
+     - 327.0
+     - 328.2
+     - +1.2
+     - 242.1
+     - 243.3
+     - +1.1
+   * - nd_tuser[8]
+     - setup
+     - -204.3
+     - -205.0
      - -0.7
-     - -159.0
-     - -159.9
-     - -0.9
+     - -171.2
+     - -172.2
+     - -1.0
    * - nd_tuser[8]
      - hold
-     - 298.9
-     - 300.2
-     - +1.2
-     - 226.8
-     - 228.0
+     - 320.3
+     - 321.6
+     - +1.3
+     - 238.1
+     - 239.3
      - +1.2
    * - nd_credit
      - clock to output, late
      - 666.1
      - 700.0
-     - +33.8
+     - +33.9
      - 387.9
      - 407.8
-     - +19.9
+     - +20.0
    * - nd_credit
      - clock to output, early
-     - 639.2
+     - 639.1
      - 608.3
-     - -30.9
+     - -30.8
      - 374.6
      - 357.1
      - -17.5
    * - nd_rel_valid
      - clock to output, late
-     - 759.9
-     - 798.1
+     - 760.6
+     - 798.9
      - +38.2
-     - 433.6
-     - 455.9
+     - 433.8
+     - 456.1
      - +22.3
    * - nd_rel_valid
      - clock to output, early
-     - 718.8
-     - 684.3
-     - -34.5
-     - 417.1
-     - 397.5
+     - 719.2
+     - 684.6
+     - -34.6
+     - 417.2
+     - 397.6
      - -19.6
    * - nd_rel_slot[8]
      - clock to output, late
-     - 669.6
-     - 703.8
+     - 669.9
+     - 704.0
      - +34.1
-     - 393.8
-     - 414.3
+     - 393.9
+     - 414.4
      - +20.5
    * - nd_rel_slot[8]
      - clock to output, early
-     - 635.9
-     - 605.2
+     - 636.1
+     - 605.4
      - -30.7
-     - 378.5
-     - 361.1
+     - 378.6
+     - 361.2
      - -17.4
    * - pt_tvalid
      - setup
-     - -179.3
-     - -180.7
-     - -1.4
-     - -156.9
-     - -158.0
+     - -219.8
+     - -221.9
+     - -2.1
+     - -174.0
+     - -175.2
      - -1.2
    * - pt_tvalid
      - hold
-     - 298.0
-     - 299.6
+     - 330.0
+     - 331.6
      - +1.6
-     - 225.9
-     - 227.3
-     - +1.3
+     - 242.3
+     - 243.8
+     - +1.5
    * - pt_tdata[127]
      - setup
-     - -208.8
-     - -209.6
-     - -0.7
-     - -170.6
-     - -171.7
-     - -1.2
+     - -221.1
+     - -222.6
+     - -1.5
+     - -175.4
+     - -176.5
+     - -1.1
    * - pt_tdata[127]
      - hold
-     - 327.9
-     - 329.2
+     - 336.0
+     - 337.3
      - +1.3
-     - 236.4
-     - 237.5
+     - 241.4
+     - 242.5
      - +1.1
    * - pt_tlast
      - setup
-     - -201.3
-     - -201.9
-     - -0.7
+     - -201.4
+     - -202.8
+     - -1.5
      - -165.0
-     - -166.1
-     - -1.1
+     - -166.0
+     - -1.0
    * - pt_tlast
      - hold
-     - 316.1
-     - 317.4
+     - 316.2
+     - 317.5
      - +1.3
      - 233.7
      - 234.9
      - +1.2
    * - pt_credit
      - clock to output, late
-     - 655.3
-     - 688.3
+     - 655.4
+     - 688.4
      - +33.0
-     - 382.6
-     - 402.3
+     - 382.7
+     - 402.4
      - +19.7
    * - pt_credit
      - clock to output, early
-     - 620.0
-     - 590.1
+     - 620.1
+     - 590.2
      - -29.9
-     - 369.1
+     - 369.2
      - 352.0
      - -17.2
    * - rs_tready
      - setup
-     - -125.5
-     - -126.2
-     - -0.8
-     - -105.6
-     - -106.6
+     - -115.2
+     - -115.9
+     - -0.7
+     - -104.1
+     - -105.0
      - -1.0
    * - rs_tready
      - hold
-     - 346.6
-     - 347.8
-     - +1.2
-     - 228.7
-     - 229.7
+     - 339.2
+     - 340.4
+     - +1.3
+     - 226.1
+     - 227.2
      - +1.1
    * - rs_tvalid
      - clock to output, late
-     - 666.2
-     - 700.1
+     - 665.9
+     - 699.7
      - +33.8
-     - 393.2
-     - 413.5
+     - 393.0
+     - 413.3
      - +20.3
    * - rs_tvalid
      - clock to output, early
-     - 628.1
-     - 598.0
+     - 627.8
+     - 597.7
      - -30.1
-     - 377.9
-     - 360.4
-     - -17.5
+     - 377.7
+     - 360.1
+     - -17.6
    * - rs_tdata[0]
      - clock to output, late
      - 650.3
@@ -770,99 +775,99 @@ the table gives the one that binds in flat timing.
      - -16.9
    * - rs_tlast
      - clock to output, late
-     - 639.3
-     - 671.6
-     - +32.3
-     - 376.7
-     - 396.4
-     - +19.7
+     - 652.0
+     - 684.9
+     - +32.9
+     - 380.2
+     - 400.0
+     - +19.8
    * - rs_tlast
      - clock to output, early
-     - 603.6
-     - 574.8
-     - -28.8
-     - 363.4
-     - 346.7
-     - -16.8
+     - 614.0
+     - 584.7
+     - -29.3
+     - 366.6
+     - 349.7
+     - -16.9
    * - axil_awvalid
      - setup
-     - -197.5
-     - -199.9
-     - -2.4
-     - -148.2
-     - -149.8
-     - -1.6
-   * - axil_awvalid
-     - hold
-     - 341.6
-     - 344.8
-     - +3.2
-     - 223.7
-     - 226.0
-     - +2.3
-   * - axil_wdata[31]
-     - setup
-     - -225.5
+     - -224.9
      - -227.4
-     - -1.9
-     - -157.4
+     - -2.4
+     - -161.6
+     - -163.6
+     - -2.0
+   * - axil_awvalid
+     - hold
+     - 365.6
+     - 368.8
+     - +3.2
+     - 234.7
+     - 237.0
+     - +2.2
+   * - axil_wdata[31]
+     - setup
+     - -225.9
+     - -227.4
+     - -1.5
      - -157.6
-     - -0.3
+     - -157.6
+     - -0.1
    * - axil_wdata[31]
      - hold
-     - 347.5
-     - 349.3
+     - 347.9
+     - 349.6
      - +1.7
-     - 223.7
-     - 224.8
-     - +1.1
+     - 223.8
+     - 224.9
+     - +1.0
    * - axil_araddr[0]
      - setup
-     - -246.9
-     - -246.7
-     - +0.2
-     - -167.5
-     - -167.4
+     - -272.7
+     - -272.8
+     - -0.1
+     - -180.5
+     - -180.2
      - +0.2
    * - axil_araddr[0]
      - hold
-     - 363.1
-     - 363.7
+     - 387.5
+     - 388.1
      - +0.6
-     - 228.1
-     - 228.3
-     - +0.1
+     - 239.3
+     - 239.3
+     - +0.0
    * - axil_arready
      - clock to output, late
-     - 779.2
-     - 819.4
-     - +40.2
-     - 434.4
-     - 457.1
+     - 779.5
+     - 819.7
+     - +40.3
+     - 434.5
+     - 457.2
      - +22.7
    * - axil_arready
      - clock to output, early
-     - 722.7
-     - 688.8
-     - -33.9
-     - 412.8
-     - 393.3
-     - -19.5
+     - 722.9
+     - 688.9
+     - -34.0
+     - 412.9
+     - 393.4
+     - -19.4
    * - axil_rdata[31]
      - clock to output, late
-     - 675.3
+     - 675.4
      - 710.0
-     - +34.7
-     - 383.4
+     - +34.6
+     - 383.5
      - 403.6
      - +20.1
    * - axil_rdata[31]
      - clock to output, early
-     - 641.4
+     - 641.5
      - 610.9
-     - -30.5
-     - 372.1
-     - 354.7
+     - -30.6
+     - 372.2
+     - 354.8
      - -17.4
    * - axil_bvalid
      - clock to output, late
@@ -897,7 +902,7 @@ the table gives the one that binds in flat timing.
      - 348.4
      - -17.1
 
-Figures in ps, from the layout of top_route_33.
+Figures in ps, from the layout of eco_5.
 Flat timing less the view is -2.4 to +3.2 ps on the inputs' arcs.
 With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is +0.2 to +2.2 ps on the outputs.
 
