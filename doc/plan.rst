@@ -532,6 +532,14 @@ and the clock tree, and takes back leakage and hold-buffer area that closure lef
   without this flat timing of the ECO read -18.7 ps there. The window covers the widest spare
   slack that a batch of swaps may spend (200 ps), so that no register that flat timing reads
   below its own slack goes without a floor.
+* Flat timing at SS then times the swapped tile in the top of 1.0, every copy with its own
+  parasitics. The tile's cells on any path that flat timing reads under 2 ps keep their
+  thresholds, and the swaps run again from 1.0's tile, up to four times. The gap between flat
+  timing and the tile's own differs from path to path, so the slack of an endpoint does not
+  bound it: on the ECO tile of eco_4 an OA332x1 arc read 98.8 ps flat against 87.3 ps in the
+  tile's own timing, with the same input slew and load, and a path to an endpoint whose worst
+  paths agreed in both read -3.6 ps flat at +7.9 ps in the tile (runs/eco_1.rst, eco_4). The
+  top's swaps end with the same check, the ECO tile in place.
 * The tile's views are written again from the ECO tile, one corner a session.
 * The top selects hold buffers to remove in both modes at both corners, one session each. In
   each session a buffer comes out where the worst hold path through it, less the buffer's own
