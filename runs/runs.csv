@@ -80,3 +80,7 @@ top_route_32,worktree,upb_top,global route,-44.7,-329.3,,6 tracks,,,
 top_route_33,9371a6b,upb_top,sign-off,20.5,0.0,11.5,2 tracks,0,12205.4,81211
 top_route_34,worktree,upb_top,global route,-28.4,-102.7,,4 tracks,,,
 top_route_35,worktree,upb_top,global route,-70.4,-8866.2,,4 tracks,,,
+eco_4,5a2ffe8,upb_tile,sign-off,6.5,0.0,7.3,,0,2517.9,17197
+eco_4,5a2ffe8,upb_top,flat timing,-3.6,-7.3,5.0,,,,
+eco_5,d5292f9,upb_tile,sign-off,6.5,0.0,7.3,,0,2517.9,17197
+eco_5,d5292f9,upb_top,sign-off,5.0,0.0,2.2,,0,12034.3,79205
