@@ -8,40 +8,44 @@ result per node to the network port. It is a two-level ASAP7 hard macro at 1.175
 (upb_top) with the ingress, scoreboard, dispatcher, crossbar, packer, registers and 14 SRAM
 macros.
 
-![upb_top routed](doc/img/upb_top.png)
+![upb_top routed, release 1.1 (eco_5)](doc/img/upb_top.png)
 
-**Status: signed off at both levels. Release 1.0 is commit 8103d83 (runs/release_3.rst). Commit 4c63610, whose flow and checks are the current ones, passed one `make signoff` of a clean clone and then the release bars: SIGNOFF PASS for upb_tile and upb_top (runs/release_4.rst).**
-The latest record is runs/release_4.rst. A clean clone of 4c63610 ran `make signoff` in 89
-minutes: SIGNOFF PASS for upb_tile (27 checks, layout tile_route_6) and upb_top (30 checks,
-layout top_route_33) in both modes at SS, TT and FF, the hand-off built and held equal to the
-committed views, and every own check passed, the top's listed overflow aside. The same clone
-then ran `signoff run --release` at each level, one after the other: SIGNOFF PASS for upb_tile
-(28 checks) and upb_top (31 checks), every recorded figure equal to runs/signoff.csv.
-The flow rebuilt the same layouts as for release 1.0, and every figure equals release_3's. The
-open row of signoff/pending is an own check, which the release bars do not judge. The figures
-below come from these runs unless a row names another. runs/release_2.rst records the earlier
-runs of release 1.0, cut short by an out-of-memory kill, and the four further drc draws.
+**Status: release 1.0 is commit 8103d83, signed off at both levels (runs/release_3.rst, and again from a clean clone of 4c63610 in runs/release_4.rst). Release 1.1, a recovery ECO on 1.0's layouts, is built and signed off in the working tree of commit d5292f9 (layouts eco_5, runs/eco_1.rst): SIGNOFF PASS for upb_tile-eco (28 checks) and upb_top-eco (31 checks), every own check passing, every target of 1.1 met. Release 1.1 is not released yet: the clean-clone `make signoff`, `make handoff` and `signoff run --release` of a release commit are still to run.**
 
-Since release_1 (0d55b69, whose top failed one shift-mode hold path): the tile's register file
-leaves a strap channel between its entry columns, so the tile's global routing ends with no
-overflow and its placement reads -7.0 ps (runs/tile_grt_4.rst); the top's routed hold repair
-takes shift mode's check on the AXI4-Lite inputs, traced to the cfg_clk port wire's coupling
-that the router's extraction misses, and global placement takes the port edges' capacity cut
-(runs/top_route_27.rst); the shared write port's rules are asserted in upb_tile; every
-surviving mutant has a killing test or a written reason (doc/plan.rst, Verification); and the
-top's drc was drawn four more times, covering about 439 of its 1,170 windows in all
-(runs/release_2.rst).
-
-Since release 1.0, with no change to the RTL, the flow or the constraints: the band's track
-count now takes the supply straps, the port-edge cut and the free M6 over the node store, and
-confirms the 124 um band (doc/plan.rst, Top outline); moving the node store row off the band's
-middle was tried and dropped (top_route_35, runs/top_route_27.rst); the placement slack check
-holds each level to the -43 ps bar instead of zero, so the tile's -7.0 ps is no longer a listed
-miss; the hold buffers of top_route_33 are classified (2.83% of the top's cell area,
-runs/top_hold_1.rst); and `make signoff` ends by holding the integration notes' generated
-tables to its run.
+Release 1.1 keeps 1.0's RTL, constraints, flow settings, outline, pins and clock tree. It
+starts from 1.0's routed databases (tile_route_6 and top_route_33), which the flow still
+rebuilds exactly, and in a flow variant of its own (`flow/eco.mk`, doc/plan.rst, Recovery ECO)
+it removes the top's hold buffers that routed timing does not need and raises thresholds where
+setup at SS allows, at both levels. The tile's ECO views feed the top's ECO. Each ECO level has
+its own sign-off configuration (signoff/upb_tile_eco.toml, signoff/upb_top_eco.toml) with the
+same locked limits, a frozen table whose start is 1.0's routed DEF, and goals of its own. The
+hand-off views in views/ and the integration notes are 1.1's; 1.0's views are rebuilt by
+`make handoff` at 8103d83. The figures of 1.1 below come from eco_5's runs in the working tree
+of d5292f9 (sign-off excerpts in runs/signoff/upb_tile_eco.txt and upb_top_eco.txt); those of
+1.0 from runs/release_4.rst, unless a row names another run.
 
 ## Targets and results
+
+### Release 1.1 (eco_5, working tree of d5292f9)
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sign-off, tile ECO, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +6.5 ps, hold +7.3 ps | upb_tile_eco, eco_5 |
+| sign-off, top ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +5.0 ps (func SS), hold +2.2 ps (FF) | upb_top_eco, eco_5 |
+| top hold buffers | at most 1.5% of the top's cell area, each remaining one needed | 1.45% (2,247 cells, 174.8 of 12,034.3 um2; 2.83% in 1.0); 2,006 removed, 447 taken down to BUFx2. A buffer stays where any mode and corner reads the path through it under the hold margin without it (5 ps; 16 ps at FF from the core_clk data inputs; 35 ps from the AXI4-Lite inputs in shift mode) | target check, make eco-report |
+| leakage at SS 100 C, standard cells | at least 30% under 1.0 at each level | tile 107.7 to 57.9 uW (-46.2%); top 395.8 to 274.2 uW (-30.7%) | make eco-report |
+| leakage at TT, standard cells | reported | tile 14.29 to 6.39 uW (-55.3%); top 48.41 to 31.15 uW (-35.7%) | make eco-report |
+| power at the workload | no higher than 1.0's | tile 6.808 mW (6.873); top 215.33 mW (216.27), 165.33 without the SRAMs' assumed 50 mW | sign-off power |
+| flat timing across the ECO levels | no negative slack | SS setup +5.0 ps, hold +26.8 ps; FF setup +146.9 ps, hold +5.0 ps | make VARIANT=eco flat-timing |
+| scan shift, every chain of the ECO netlists | passes | 2 chains of the tile, 8 of the top, 0 mismatches | make VARIANT=eco scan-check |
+| equivalence of the ECO netlists with the RTL | proven | both levels proven | make VARIANT=eco equiv |
+| static IR drop | 0.6% tile, 2.4% top | top 1.63% (worst rail) | sign-off ir |
+| die, outline, pins, keep-out | unchanged | frozen: logic, ports, pins, pin order, outline and clock tree kept; the top's placement changes only in the 2,006 listed removals | sign-off frozen |
+| SLVT share | reported again, at most 35% | tile 1.87% (7.03% in 1.0), top 1.56% (3.31%) | target check |
+| tile hold buffers | reported again, under 7% | 3.63% (unchanged) | target check |
+| register-file read net | reported again, at most 35 um | 30.0 um routed | target check |
+
+### Release 1.0 (runs/release_4.rst)
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,6 +94,18 @@ Closed:
   sources, the floorplan, SLVT, hold-buffer and register-file targets, the overflow left by
   global routing, the pin metal of the tile's abstract and the hand-off arcs.
 
+* Release 1.1's recovery ECO: its flow variant (flow/eco.mk), its sign-off configurations,
+  eco_5's layouts with SIGNOFF PASS at both levels and every own check passing on them, the
+  before-and-after record (runs/eco_1.rst), the hand-off views and integration notes of 1.1,
+  and cases for the ECO's own scripts in the unit tests.
+
+Open:
+
+* The release run of 1.1: from a clean clone of a release commit, `make signoff`,
+  `make handoff` and `signoff run --release` on both ECO configurations. Until then 1.1's
+  figures come from the working tree of d5292f9, whose flow and checks are those of the
+  commits since; later commits change only records and docs.
+
 Open, listed in signoff/pending with its figure:
 
 * The top's global routing ends 2 tracks over on 2 gcell edges at the mouth of the channel
@@ -102,12 +118,26 @@ Open, listed in signoff/pending with its figure:
 
 Known weaknesses:
 
+* The recovery ECO's hold-buffer selection checks no slew, capacitance or fanout limit. On eco_5
+  the flow's own extraction reads one pin over its slew limit at SS, u_packer/_5050_/B1 at
+  320.3 ps against 320 ps, on a net that a removal joined; sign-off's electrical check passes.
+* The ECO decides on the flow's timing, over its own and sign-off's extractions, and on flat
+  timing, not on sign-off's timing itself, which judges the result only in the whole run. The
+  top's hold at FF came out at +2.2 ps at sign-off, where the ECO kept a 5 ps margin on its own
+  reading; sign-off reads some SRAM inputs up to 2.8 ps below the flow (doc/plan.rst, Recovery
+  ECO).
+* Flat timing and the tile's own timing read the same cell arc differently on some paths (an
+  OA332x1 at 98.8 against 87.3 ps with the same slew and load, runs/eco_1.rst, eco_4); the
+  cause is not found. The ECO's swaps end with flat timing to cover it.
+* flow/scripts/route_eco.tcl, a routing hook of 1.0 whose scripts stay frozen, calls a command
+  of the place-and-route tool's own outside tools/.
+
 * The router's extraction reads the cfg_clk port wire 4.4 fF lighter than sign-off, so the
   AXI4-Lite inputs carry 30 ps of extra hold in the routed repair, and other paths between the
   two clocks keep only the repair's margin against that gap.
 * The top's power counts the SRAMs twice, once by their views (47.2 mW) and once by the
-  specification's assumed figures (50 mW), which sign-off adds to each instance, so 216.3 mW is
-  an upper estimate. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+  specification's assumed figures (50 mW), which sign-off adds to each instance, so 215.3 mW
+  (1.1; 216.3 mW in 1.0) is an upper estimate. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
 * Six mutants are equivalent by a written argument that the mutant check's own proof did not
   decide (doc/plan.rst, Verification). The multiplier's surviving mutant is killed by the
   committed seeds, but only by 7 of 10 seeds tried.
@@ -120,21 +150,33 @@ Known weaknesses:
 ## Building and testing
 
 The test command is `make test` (CI runs it through `.ci/run`). It runs the sign-off
-command's function checks (lock, design, bench, coverage, mutants, placement, goals) for both levels after the layouts, the
-unit tests (with the cases of the abstract's pin script and of the overflow reader), a rebuild
-of the generated microprogram and the four-state reset check, takes both
-levels through the flow to their GDS (`make layouts`), and runs early sign-off on both placed
-DEFs, the placement slack check, the global-route overflow check, the floorplan check, the
-scan shift check on the routed netlists, the target and track checks, the bump check, the equivalence proof of both routed
-netlists and flat timing. A miss passes only where `signoff/pending` lists it with its figure.
-CI passed it on a clean clone of commit a0dc54c in 37 minutes on this machine.
+command's function checks (lock, design, bench, coverage, mutants, placement, goals) for both
+levels after the layouts, the unit tests (with the cases of the abstract's pin script, of the
+overflow reader and of the ECO's own scripts), a rebuild of the generated microprogram and the
+four-state reset check, takes both levels through the flow to their GDS (`make layouts`), and
+runs early sign-off on both placed DEFs, the placement slack check, the global-route overflow
+check and the floorplan check. It then takes both levels through the recovery ECO of 1.1 to
+its detailed routing and GDS (`make eco-layouts`), runs the ECO configurations' lock,
+placement and frozen checks, early sign-off on both ECO DEFs and the except list check, and
+runs the own layout checks (scan shift, targets, tracks, bumps, equivalence of both routed
+netlists, flat timing) on the layouts of both releases (`VARIANT=base` and `VARIANT=eco`). A
+miss passes only where `signoff/pending` lists it with its figure. From eco_5's stage times on this
+machine CI should take about 70 minutes; a whole run of this form from a clean clone has not yet
+been timed (CI passed the form before the ECO in 24 minutes, stop of efa795e).
 
-`make signoff` rebuilds both levels and the hand-off, runs the whole sign-off of each, one at a
-time, and then every own check, the last of which holds the generated tables of
-doc/integration.rst to the run (89 minutes on this machine in the run of 4c63610,
-runs/release_4.rst). The
-sign-off command (`signoff`, version 1.6d on this machine) is the
-project's sign-off; only its SIGNOFF PASS signs a level off.
+`make signoff` runs release 1.1's sign-off: it rebuilds 1.0's layouts, the ECO layouts and
+the hand-off, runs the whole sign-off of signoff/upb_tile_eco.toml and then of
+signoff/upb_top_eco.toml, one at a time (each records its figures in runs/signoff.csv), and then
+every own check on the ECO layouts, early sign-off of the ECO DEFs, the except list check, the
+before-and-after report (`make eco-report`, which fails if a level's leakage at SS is not 30%
+under 1.0's or the top's hold buffers exceed 1.5% of its cell area) and the integration notes'
+tables. In eco_5 the stages took, on this machine: 1.0's layouts 10 minutes, the ECO layouts
+about 30, the tile's sign-off 10 and the top's 50, the own checks and the report 15. `make
+signoff-base` runs release 1.0's configurations (signoff/upb_tile.toml, signoff/upb_top.toml)
+on 1.0's layouts with the own checks under `VARIANT=base` (89 minutes on this machine in the
+run of 4c63610, runs/release_4.rst, before the ECO stages existed). The sign-off command
+(`signoff`, version 1.6d on this machine) is the project's sign-off; only its SIGNOFF PASS signs
+a level off.
 
 Other targets:
 
@@ -142,6 +184,13 @@ Other targets:
   the rumur package).
 * `make upb_tile-place`, `make upb_top-final` and the other stage targets in `flow/flow.mk`
   rebuild a level up to a stage, from a database saved after each stage.
+* `VARIANT=eco` (the default) points the own checks, the pictures and the hand-off at release
+  1.1's layouts, and `VARIANT=base` at 1.0's, for example `make VARIANT=base flat-timing`.
+* `make upb_tile-eco`, `make upb_top-eco` and `make eco-layouts` run the recovery ECO;
+  `make eco-timing` times the ECO layouts in each mode and corner on the flow's extraction,
+  `make eco-report` writes the before-and-after table (build/eco/report.rst), and
+  `make eco-except` writes the top's except list into signoff/upb_top_eco.toml from the ECO's
+  removal list.
 * `make pictures` draws the layout pictures in doc/img from the routed DEFs.
 * `make handoff` builds the views for the chip's integration in build/handoff (GDS, LEF,
   Liberty at SS and FF, netlists of both levels, SPEF of both levels and the SDC of each mode),
