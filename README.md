@@ -162,7 +162,7 @@ runs the own layout checks (scan shift, targets, tracks, bumps, equivalence of b
 netlists, flat timing) on the layouts of both releases (`VARIANT=base` and `VARIANT=eco`). A
 miss passes only where `signoff/pending` lists it with its figure. From eco_5's stage times on this
 machine CI should take about 70 minutes; a whole run of this form from a clean clone has not yet
-been timed (CI passed the form before the ECO in 24 minutes, stop of efa795e).
+been timed (the form before the ECO passed CI in 24 minutes at efa795e).
 
 `make signoff` runs release 1.1's sign-off: it rebuilds 1.0's layouts, the ECO layouts and
 the hand-off, runs the whole sign-off of signoff/upb_tile_eco.toml and then of
