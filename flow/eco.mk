@@ -334,7 +334,8 @@ eco-report: eco-leakage scripts/eco_report.py scripts/check_targets.py
 	  --removed $(upb_top_ECO_REMOVED) --resized $(upb_top_ECO_RESIZED) --selection $(upb_top_ECO_HOLDS) \
 	  --tile-def $(upb_tile_RESULTS)/6_final.def --tile-eco-def $(upb_tile_ECO_RESULTS)/6_final.def \
 	  --top-def $(upb_top_RESULTS)/6_final.def --top-eco-def $(upb_top_ECO_RESULTS)/6_final.def \
-	  --route-log $(upb_top_ECO_LOGS)/6_0_holds_route.log --out $(ECO_WORK)/report.rst
+	  --route-log $(upb_top_ECO_LOGS)/6_0_holds_route.log --out $(ECO_WORK)/report.rst \
+	  --removed-out $(ECO_WORK)/removed_classes.csv
 
 .PHONY: eco-leakage eco-report
 

@@ -244,6 +244,8 @@ upb_top
 removed hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Each removed buffer with its class is in runs/eco_5_removed.csv, written by the same report.
+
 .. list-table::
    :header-rows: 1
 
