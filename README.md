@@ -160,9 +160,9 @@ its detailed routing and GDS (`make eco-layouts`), runs the ECO configurations' 
 placement and frozen checks, early sign-off on both ECO DEFs and the except list check, and
 runs the own layout checks (scan shift, targets, tracks, bumps, equivalence of both routed
 netlists, flat timing) on the layouts of both releases (`VARIANT=base` and `VARIANT=eco`). A
-miss passes only where `signoff/pending` lists it with its figure. From eco_5's stage times on this
-machine CI should take about 70 minutes; a whole run of this form from a clean clone has not yet
-been timed (the form before the ECO passed CI in 24 minutes at efa795e).
+miss passes only where `signoff/pending` lists it with its figure. It passed on a clean clone of
+250056f in 59 minutes on this machine (`.ci/run` with an empty HOME), and rebuilt the ECO layouts
+identical to eco_5's (the top's routed DEF, both routed netlists and the removal list).
 
 `make signoff` runs release 1.1's sign-off: it rebuilds 1.0's layouts, the ECO layouts and
 the hand-off, runs the whole sign-off of signoff/upb_tile_eco.toml and then of
