@@ -84,6 +84,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=late_enable",
+      "+test=mask_resume",
       "+test=workload",
       "+test=special"
     ]

@@ -114,9 +114,9 @@ make target of an own test.
      - With enable 0 and a node already pending, the engine never became idle, so enable was
        never copied.
      - high
-     - The copy is continuous while the copy's enable is 0, and only at idle while it is 1;
-       idle means no slot in use.
-     - upb_top_tb:test=late_enable; tests/regs
+     - The copy is continuous while the copy's enable is 0; the whole rule is in
+       :doc:`interface`, Configuration copy.
+     - upb_top_tb:test=late_enable and test=mask_resume; tests/regs
    * - R2-3
      - The initial credits were lost if the tree builder left reset after the ingress.
      - medium

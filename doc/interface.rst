@@ -521,13 +521,16 @@ idle when no slot is in use: no descriptor or particle waits in ingress, no node
 in the scoreboard or the leaf queue, no tile is busy and the packer is empty.
 
 * While the copy's enable is 0, the copy is loaded from the register view in every cycle.
-* While it is 1, the copy is loaded only while the engine is idle.
+* While the copy's tile mask enables no tile, it is loaded in every cycle too.
+* Otherwise, with enable 1, the copy is loaded only while the engine is idle.
 * From the start of a cfg reset until the register view has been reloaded from the core copy,
   no copy is made.
 
 A register write while the engine is busy therefore takes effect at the next idle, and a
-write of enable = 0 stops dispatch only then. With enable = 0 in the copy, descriptors and
-particles are taken and counted but no node is dispatched.
+write of enable = 0 stops dispatch only then. With enable = 0 in the copy, or a tile mask in the
+copy that enables no tile, descriptors and particles are taken and counted but no node is
+dispatched; the copy is then loaded in every cycle, so a later write starts the waiting nodes, all
+of them on one configuration.
 
 Where requests meet
 -------------------

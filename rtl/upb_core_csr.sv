@@ -35,9 +35,11 @@ module upb_core_csr
 );
 
   // CONFIGURATION COPY
+  // With enable 0, or a tile mask that enables no tile, no node is dispatched, so a new copy
+  // cannot split the nodes of one busy stretch between two configurations.
   logic copy;
 
-  assign copy = view_valid && (!core_enable || engine_idle);
+  assign copy = view_valid && (!core_enable || engine_idle || !(|core_tile_mask));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1696,6 +1696,68 @@ module upb_top_tb;
     reg_expect(REG_STATUS, 32'h3, 32'h3);
   endtask
 
+  // A root with one leaf of one particle, sent while the tile mask in force enables no tile.
+  task automatic start_pair();
+    int root;
+    int leaf;
+    root = node_new(-1, 0);
+    node_first[root] = node_total;
+    node_count[root] = 1;
+    leaf = node_new(root, 1);
+    make_leaf(leaf, 1);
+    plan_tree(root, 0, -1);
+  endtask
+
+  // With enable 1, a configuration that enables no tile dispatches nothing, so the engine never
+  // becomes idle; a register write must still reach the copy and start the waiting nodes. Three
+  // ways in: TILE_MASK 0 then a new mask, TILE_MASK 0 then CTRL 0, and a mask whose only set bits
+  // lie above the tiles, which the register view cuts to 0.
+  task automatic mask_resume(input logic [31:0] blocked_mask, input bit by_ctrl);
+    int done_before;
+    new_session();
+    reg_write(REG_CTRL, 32'd1);
+    reg_write(REG_INV_THETA, FP_ONE);
+    reg_write(REG_ROOT_SIZE, FP_ONE);
+    reg_write(REG_TILE_MASK, blocked_mask);
+    inv_theta = FP_ONE;
+    root_size = FP_ONE;
+    done_before = nodes_done;
+    window = ENTRIES;
+    ready_percent = 100;
+    send_gap_percent = 0;
+    start_pair();
+    core_wait(2000);
+    if (nodes_done != done_before)
+      fail($sformatf("mask %h: %0d results with no tile enabled", blocked_mask,
+                     nodes_done - done_before));
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'hFFFF_FFFF);
+    if (by_ctrl) begin
+      reg_write(REG_CTRL, 32'd0);
+      core_wait(40);
+      reg_expect(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF);
+      reg_write(REG_TILE_MASK, 32'((64'd1 << TILES) - 1));
+      reg_write(REG_CTRL, 32'd1);
+    end else begin
+      reg_write(REG_TILE_MASK, 32'((64'd1 << TILES) - 1));
+    end
+    for (int cycles = 0; cycles < 3000 && nodes_done < done_before + 2; cycles++)
+      @(posedge core_clk);
+    if (nodes_done != done_before + 2) begin
+      stuck_report($sformatf("mask %h, resumed by %s", blocked_mask,
+                             by_ctrl ? "CTRL" : "TILE_MASK"));
+      return;
+    end
+    drain();
+    check_idle();
+    reg_expect(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_mask_resume();
+    mask_resume(32'd0, 1'b0);
+    mask_resume(32'd0, 1'b1);
+    mask_resume(~32'((64'd1 << TILES) - 1), 1'b0);
+  endtask
+
   // Eight-child nodes and full leaves, several trees back to back.
   task automatic test_workload();
     longint first_cycle;
@@ -1810,6 +1872,7 @@ module upb_top_tb;
       "errors": test_errors();
       "resets": test_resets();
       "late_enable": test_late_enable();
+      "mask_resume": test_mask_resume();
       "special": test_special();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));

@@ -466,7 +466,7 @@ module upb_regs_tb;
     end
 
     core_reset_before = !core_rst_n;
-    allowed_before = !cfg_window && (!core_enable || engine_idle);
+    allowed_before = !cfg_window && (!core_enable || engine_idle || core_tile_mask == '0);
     if (!core_reset_before && !allowed_before
         && {view_enable_before, view_inv_theta_before, view_root_size_before, view_tile_mask_before}
            !== {core_enable, core_inv_theta, core_root_size, core_tile_mask}) begin
@@ -726,8 +726,24 @@ module upb_regs_tb;
     if (core_root_size !== 32'h4100_0000 || core_tile_mask !== TILES'(32'h0F0) || core_enable !== 1'b0) begin
       fail("copy not taken at idle");
     end
-    write_reg(REG_TILE_MASK, 32'(MASK_ALL));
+
+    // enable 1 with a mask that enables no tile: copied while busy, since nothing is dispatched
+    write_reg(REG_TILE_MASK, 0);
     write_reg(REG_CTRL, 1);
+    wait_core(4);
+    @(negedge core_clk);
+    engine_idle = 1'b0;
+    write_reg(REG_TILE_MASK, 32'(MASK_ALL));
+    wait_core(4);
+    if (core_enable !== 1'b1 || core_tile_mask !== MASK_ALL) fail("busy copy with no tile enabled");
+    root_size_before = core_root_size;
+    write_reg(REG_ROOT_SIZE, 32'h4200_0000);
+    wait_core(20);
+    if (core_root_size !== root_size_before) fail("copy changed while busy once a tile is enabled");
+    @(negedge core_clk);
+    engine_idle = 1'b1;
+    wait_core(4);
+    if (core_root_size !== 32'h4200_0000) fail("copy not taken at idle after a busy mask copy");
   endtask
 
   // cfg reset alone while busy with enable 1, then while idle: the copy must not move, and the
