@@ -25,7 +25,7 @@ test: function unit-tests schedule-check reset-check layouts flow-check early fl
 layouts: upb_tile-final upb_tile-views upb_top-final
 
 # Own checks of the routed layouts that VARIANT names.
-layout-checks: scan-check target-check bumps-check equiv flat-timing
+layout-checks: scan-check target-check bumps-check equiv flat-timing routed-timing
 
 # FUNCTION
 # The die_area_um2 goal is measured by the placement check on the routed layout. The ECO's RTL and
@@ -47,7 +47,7 @@ function-eco: eco-layouts
 # must match this run's reports and views.
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check \
-	equiv flat-timing
+	equiv flat-timing routed-timing
 
 signoff: layouts eco-layouts
 	$(SIGNOFF) run signoff/upb_tile_eco.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_tile-eco
@@ -69,6 +69,7 @@ unit-tests:
 	python3 tests/abstract/run_abstract.py
 	python3 tests/band_capacity/run_band_capacity.py
 	python3 tests/flow_slack/run_flow_slack.py
+	python3 tests/routed_timing/run_routed_timing.py
 	python3 tests/eco/run_eco_scripts.py
 	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
@@ -140,6 +141,33 @@ flat-timing: $(upb_top_FINAL)/6_final.odb $(upb_tile_FINAL)/6_final.odb flow/scr
 	done
 	python3 scripts/check_flat.py --pending signoff/pending --copies $(TILES) upb_top \
 	  $(FLAT_DIR)/upb_top_slow.log $(FLAT_DIR)/upb_top_fast.log
+
+# ROUTED TIMING
+# Setup and hold of each routed level against its own constraints, in both modes at SS and FF, on
+# the flow's extraction. The top times the tiles through their views of the same variant.
+ROUTED_DIR = build/checks/$(VARIANT)/routed_timing
+ROUTED_NAME_upb_tile = $(if $(filter eco,$(VARIANT)),upb_tile-eco,upb_tile)
+ROUTED_NAME_upb_top = $(if $(filter eco,$(VARIANT)),upb_top-eco,upb_top)
+ROUTED_LIBS_upb_tile =
+ROUTED_LIBS_upb_top = $(SRAM_LIBS) $(FINAL_TILE_VIEWS)/upb_tile_$$corner.lib
+
+routed-timing: $(upb_tile_FINAL)/6_final.odb $(upb_top_FINAL)/6_final.odb $(FINAL_TILE_SLOW_LIB) $(FINAL_TILE_FAST_LIB) \
+		flow/scripts/routed_timing.tcl $(ECO_SCRIPTS) scripts/check_routed_timing.py
+	for level in upb_tile upb_top; do \
+	  mkdir -p $(ROUTED_DIR)/$$level; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    ROUTED_LEVEL=$$level ROUTED_MODE=$$mode ROUTED_CORNER=$$corner \
+	      ROUTED_ODB=$(CURDIR)/build/$$level/results/asap7/$$level/$(VARIANT)/6_final.odb \
+	      ROUTED_SPEF=$(CURDIR)/build/$$level/results/asap7/$$level/$(VARIANT)/6_final.spef \
+	      ROUTED_SDC=constraints/$$level.$$mode.sdc \
+	      ROUTED_MACRO_LIBS="$$(test $$level = upb_top && echo "$(ROUTED_LIBS_upb_top)")" \
+	      $(call pnr_script,flow/scripts/routed_timing.tcl) > $(ROUTED_DIR)/$$level/$${mode}_$$corner.log 2>&1; \
+	  done; done; \
+	done
+	python3 scripts/check_routed_timing.py --pending signoff/pending \
+	  $(ROUTED_NAME_upb_tile):$(ROUTED_DIR)/upb_tile $(ROUTED_NAME_upb_top):$(ROUTED_DIR)/upb_top
+
+.PHONY: routed-timing
 
 # HOLD BUFFERS BY CLASS
 # Each hold buffer of a stage of the top, by the class of its worst hold path, in each mode and
