@@ -83,8 +83,7 @@
       "+test=errors",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=late_enable",
-      "+test=mask_resume",
+      "+test=late_enable,mask_resume",
       "+test=workload",
       "+test=special"
     ]

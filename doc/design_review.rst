@@ -116,7 +116,7 @@ make target of an own test.
      - high
      - The copy is continuous while the copy's enable is 0; the whole rule is in
        :doc:`interface`, Configuration copy.
-     - upb_top_tb:test=late_enable and test=mask_resume; tests/regs
+     - upb_top_tb:test=late_enable and mask_resume; tests/regs
    * - R2-3
      - The initial credits were lost if the tree builder left reset after the ingress.
      - medium

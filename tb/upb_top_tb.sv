@@ -67,6 +67,7 @@ module upb_top_tb;
 
   // RUN STATE
   string test_name;
+  string test_list [$];
   int seed;
   int errors;
   longint core_cycle;
@@ -1796,6 +1797,22 @@ module upb_top_tb;
     $display("FIGURE tiles %0d", TILES);
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "random": test_random();
+      "protocol": test_protocol();
+      "stall": test_stall();
+      "regs": test_regs();
+      "errors": test_errors();
+      "resets": test_resets();
+      "late_enable": test_late_enable();
+      "mask_resume": test_mask_resume();
+      "special": test_special();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1864,19 +1881,16 @@ module upb_top_tb;
     core_wait(24);
 
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "random": test_random();
-      "protocol": test_protocol();
-      "stall": test_stall();
-      "regs": test_regs();
-      "errors": test_errors();
-      "resets": test_resets();
-      "late_enable": test_late_enable();
-      "mask_resume": test_mask_resume();
-      "special": test_special();
-      "workload": test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after another
+    test_list.delete();
+    test_list.push_back("");
+    foreach (test_name[i])
+      if (test_name[i] == ",")
+        test_list.push_back("");
+      else
+        test_list[$] = {test_list[$], string'(test_name[i])};
+    foreach (test_list[i])
+      run_test(test_list[i]);
 
     $display("%0d results, %0d particles, %0d core cycles, %0d runs outside the window",
              results_total, particles_total, core_cycle, window_escapes);
