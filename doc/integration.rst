@@ -321,12 +321,16 @@ arcs, so the chip's timing needs only its own clock arrival at the two ports.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and synchronized inside the block in their
+Both resets are active low. Each pin may fall at any time, and its fall, like its rise, takes
+effect inside the block after a three-stage synchronizer and a reset tree of two stages in its
 own domain. The interface note (Burzil-UPB interface, Clocks and resets) gives the behaviour in
 full. For integration:
 
 * Each reset must stay asserted for at least 16 core_clk cycles (8 cfg_clk cycles). Both may be
   asserted at any time and in any order.
+* The ports go on as normal after a reset pin falls, for up to 6 cycles of their clock (3 in
+  test mode). That holds for rs_*, nd_credit, pt_credit and nd_rel_* after core_rst_n falls,
+  and for the AXI4-Lite outputs and irq after cfg_rst_n falls.
 * The tree builder's reset must be asserted together with core_rst_n, and its credit counters
   must be out of reset no later than the cycle in which core_rst_n rises. Its counters reset to
   0. The block pulses its first credit no earlier than 8 core_clk cycles after core_rst_n rises
@@ -335,10 +339,18 @@ full. For integration:
 * core_rst_n alone clears the whole core domain and every node in flight. The register view
   keeps its values, and the engine returns to the configuration in force once the reset ends.
 * cfg_rst_n alone clears only the AXI4-Lite port, the register view and irq. Traffic goes on.
-* While a domain is in reset its ports accept nothing: the credits, nd_rel_valid and rs_tvalid
-  stay low, and so do axil_awready, axil_wready and axil_arready while cfg_rst_n is asserted.
-* The result receiver must discard a partial packet (fewer than three beats, no rs_tlast)
-  whenever core_rst_n is asserted. After the reset the next beat is always a header beat.
+* Resets of the two domains that overlap, or a core reset that begins less than 16 core_clk
+  cycles after a cfg reset ends, can return the configuration registers and their core copy to
+  their reset values, which leaves the engine disabled. Software must write the configuration
+  again after such resets.
+* Once a reset has taken effect its domain accepts nothing until the reset ends. The credits,
+  nd_rel_valid and rs_tvalid stay low, and so do axil_awready, axil_wready and axil_arready
+  until the register view has been reloaded after the cfg reset.
+* The result receiver must ignore rs_tvalid while core_rst_n is low and discard a partial
+  packet (fewer than three beats, no rs_tlast). After the reset the next beat is always a
+  header beat.
+* The AXI4-Lite master must offer no transfer while cfg_rst_n is low, as AXI4 requires of a
+  master in reset.
 
 Test
 ----

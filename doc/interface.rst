@@ -23,15 +23,21 @@ Clocks and resets
        the register view and irq run on it. Paths between the two clocks are timed as
        synchronous.
    * - core_rst_n
-     - Active low, asserted asynchronously, synchronized in the core domain.
+     - Active low. It may fall at any time and takes effect through the core domain's
+       synchronizer and reset tree.
    * - cfg_rst_n
-     - Active low, asserted asynchronously, synchronized in the cfg domain.
+     - Active low. It may fall at any time and takes effect through the cfg domain's
+       synchronizer and reset tree.
 
-Each reset passes through a three-stage synchronizer and a registered reset tree of three
-stages (two at the top, one at the tile's port), and every flop has a synchronous reset. The
-minimum assertion of either reset is 16 core_clk cycles (8 cfg_clk cycles). That covers the
-synchronizer (3), the reset tree (3), two cfg_clk cycles (4) and the ingress credit counters,
-with margin. Both resets may be asserted at any time and in any order.
+Each reset pin passes a three-stage synchronizer and a registered reset tree of three stages
+(two at the top, one at the tile's port) when it falls as well as when it rises, and every flop
+has a synchronous reset. The top's ports therefore go on as normal for up to 6 cycles of their
+clock after their reset pin falls, or 3 in test mode, where the synchronizer is bypassed. This
+holds for rs_*, nd_credit, pt_credit and nd_rel_* after core_rst_n falls, and for the AXI4-Lite
+outputs and irq after cfg_rst_n falls. The minimum assertion of either reset is 16 core_clk
+cycles (8 cfg_clk cycles). That covers the synchronizer (3), the reset tree (3), two cfg_clk
+cycles (4) and the ingress credit counters, with margin. Both resets may be asserted at any
+time and in any order.
 
 Reset of one domain alone:
 
@@ -45,9 +51,23 @@ Reset of one domain alone:
   reloads the configuration from the core copy before any copy towards the core is allowed, so
   software reads back the configuration in force.
 
-While a domain is in reset its ports accept nothing: the credits and nd_rel_valid and
-rs_tvalid stay low while the core domain is in reset, beats that arrive then are ignored, and
-axil_awready, axil_wready and axil_arready stay low while the cfg domain is in reset.
+Resets of both domains:
+
+* A core reset whose pin falls while cfg_rst_n is low, or less than 4 core_clk cycles after it
+  rises, returns the register view and the core copy to their reset values, and the engine is
+  then disabled. The view reloads from the core copy about 10 to 12 core_clk cycles after
+  cfg_rst_n rises, and by then the core reset has cleared the copy.
+* A cfg reset whose pin falls after core_rst_n has risen, or a core reset whose pin falls 16 or
+  more core_clk cycles after cfg_rst_n rises, keeps the configuration, as each reset alone
+  does.
+* In the other cases (cfg_rst_n falling while core_rst_n is low, or core_rst_n falling 4 to 15
+  core_clk cycles after cfg_rst_n rises) the view and the copy end alike, either at the
+  configuration in force or at their reset values.
+
+Once a reset has taken effect its domain accepts nothing until the reset ends. In the core
+domain the credits, nd_rel_valid and rs_tvalid stay low and beats that arrive are ignored. In
+the cfg domain axil_awready, axil_wready and axil_arready stay low, and after the reset they
+stay low until the register view has been reloaded.
 
 Rules for the neighbours:
 
@@ -56,8 +76,11 @@ Rules for the neighbours:
   pulsed no earlier than 8 core_clk cycles after core_rst_n rises, and the eight initial
   credits of each stream come in eight consecutive cycles. In test mode the reset bypasses the
   three-stage synchronizer, so the first credit can come 5 cycles after core_rst_n rises.
-* The result receiver must discard a partial packet (fewer than three beats, no rs_tlast)
-  whenever core_rst_n is asserted. After the reset the next beat is always a header beat.
+* The result receiver must ignore rs_tvalid while core_rst_n is low and discard a partial
+  packet (fewer than three beats, no rs_tlast). After the reset the next beat is always a
+  header beat.
+* The AXI4-Lite master must offer no transfer while cfg_rst_n is low, as AXI4 requires of a
+  master in reset.
 
 Top ports
 ---------
@@ -232,14 +255,15 @@ Descriptor stream
 There is no TREADY. The ingress holds an 8-entry queue for each stream and pulses the
 stream's credit once for each beat taken from the queue. The sender's credit count resets to
 0. After core_rst_n ends the ingress returns 8 credits on each stream, one a cycle, which
-stand for the 8 empty queue entries. A beat sent with no credit finds the queue full: it is
-dropped and sets the sticky error ``nd_no_credit`` (or ``pt_no_credit``).
+stand for the 8 empty queue entries. The sender may use a credit in the cycle in which it is
+pulsed. A beat sent with no credit finds the queue full: it is dropped and sets the sticky
+error ``nd_no_credit`` (or ``pt_no_credit``).
 
 Node descriptor
 ~~~~~~~~~~~~~~~
 
 One beat a node. nd_tuser holds the node's slot s, which addresses its node table entry and
-its moment record.
+its moment record. A tree may be sent before the results of the previous one have left.
 
 .. list-table::
    :header-rows: 1
@@ -350,11 +374,31 @@ Slot release
 ~~~~~~~~~~~~
 
 nd_rel_valid pulses for one cycle with a run of consecutive slots that the tree builder may
-use again. After an internal node's result the packer releases its children's slots (first,
-count). After the root's result it releases the root's children and then, in a later cycle,
-the root's own slot (count 1). A release is sent after the credit or the particle block free of
-the same result. nd_rel has no back-pressure: at most one release leaves in a cycle, a leaf's
-result makes none, an internal node's one and the root's two.
+use again. The packer releases slots after a result as follows, counting cycles from the cycle
+in which the result's third beat is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - releases
+     - nd_rel_valid high in cycle
+   * - internal node
+     - its children's slots (first, count)
+     - 3
+   * - root
+     - its children's slots, then its own slot (count 1)
+     - 3, then 4
+   * - root that is a leaf
+     - its own slot (count 1)
+     - 3
+   * - other leaf
+     - none
+     -
+
+A release is sent after the credit or the particle block free of the same result. nd_rel has
+no back-pressure, and at most one release leaves in a cycle. The tree builder may send a
+descriptor for a released slot in the cycle in which nd_rel_valid is high.
 
 Arithmetic
 ----------
@@ -443,7 +487,9 @@ Registers
 
 AXI4-Lite, 32-bit data, 8-bit byte address. Every access is one word. An access to an
 address that is not word aligned or not in the map gets SLVERR (resp 2) and changes nothing;
-the read data is then 0. axil_wstrb selects the bytes written in the writable registers.
+the read data is then 0. A write to a read-only register gets OKAY and changes nothing. Bits
+that the table does not name read 0 and ignore writes. axil_wstrb selects the bytes written in
+the writable registers.
 Write address and data are taken together, when both are valid; a read and a write offered in
 the same cycle are both taken, and the write takes effect first.
 
@@ -483,8 +529,9 @@ the same cycle are both taken, and the write takes effect first.
    * - 0x14
      - STATUS
      - RO
-     - 0
-     - bit 0 idle (no slot in use), bit 1 core enable in force, bits 15:8 tiles busy
+     - 0x00000001
+     - bit 0 idle (no slot in use), bit 1 core enable in force, bits 15:8 the number of busy
+       tiles
    * - 0x18
      - ERRORS
      - RW1C
@@ -505,7 +552,8 @@ the same cycle are both taken, and the write takes effect first.
      - PARTICLES
      - RO
      - 0
-     - particle beats taken (wraps at 2^32)
+     - particle beats taken from the queue, one for each pt_credit after the first eight
+       (wraps at 2^32)
 
 ERRORS, RESULTS, PARTICLES and STATUS are core_clk flops, read from cfg_clk over synchronous
 paths, so a one-cycle core event is never missed. A write of 1 to an ERRORS bit clears it
@@ -518,7 +566,8 @@ Configuration copy
 
 The core domain keeps its own copy of CTRL, INV_THETA, ROOT_SIZE and TILE_MASK. The engine is
 idle when no slot is in use: no descriptor or particle waits in ingress, no node is pending
-in the scoreboard or the leaf queue, no tile is busy and the packer is empty.
+in the scoreboard or the leaf queue, no tile is busy and the packer is empty. A particle taken
+before its leaf's descriptor counts as waiting in ingress.
 
 * While the copy's enable is 0, the copy is loaded from the register view in every cycle.
 * While the copy's tile mask enables no tile, it is loaded in every cycle too.
@@ -527,10 +576,11 @@ in the scoreboard or the leaf queue, no tile is busy and the packer is empty.
   no copy is made.
 
 A register write while the engine is busy therefore takes effect at the next idle, and a
-write of enable = 0 stops dispatch only then. With enable = 0 in the copy, or a tile mask in the
-copy that enables no tile, descriptors and particles are taken and counted but no node is
-dispatched; the copy is then loaded in every cycle, so a later write starts the waiting nodes, all
-of them on one configuration.
+write of enable = 0 stops dispatch only then. Trees sent back to back may or may not leave an
+idle between them. With enable = 0 in the copy, or a tile mask in the copy that enables no
+tile, descriptors and particles are taken and counted but no node is dispatched; the copy is
+then loaded in every cycle, so a later write starts the waiting nodes, all of them on one
+configuration.
 
 Where requests meet
 -------------------
@@ -566,7 +616,9 @@ Where requests meet
        particle read, whose second beat takes that return slot
    * - packer
      - retires from several tiles
-     - round robin; the packer captures one retire, then pulses that tile's ret_ack
+     - round robin. The packer holds two results, one being sent and one whose record it
+       reads, and captures a retire whenever the second place is free. It then pulses that
+       tile's ret_ack.
    * - particle buffer row
      - an ingress particle write and a tile's read of that leaf
      - a leaf is ready only once the crossbar has taken every particle write of its group, so
