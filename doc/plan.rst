@@ -509,6 +509,13 @@ the tile's ports in any cycle of the testbench or the schedule, but both change 
 The tile's layout from this RTL was then routed as tile_route_6 and the top took its views in
 top_route_33, and both signed off in the release run of 8103d83 (runs/release_3.rst).
 
+A failing test then changed the top (commit 86b96b7). With enable 1 and a tile mask that
+enables no tile in the core copy, no node was dispatched, so the engine never became idle and
+the copy never took a later register write. The copy is now loaded in every cycle while its
+mask enables no tile (the interface note, Configuration copy), which the top testbench's
+mask_resume run checks. The tile's RTL and netlist are unchanged, and the top is laid out
+again from the new netlist by the same flow.
+
 Recovery ECO
 ------------
 
