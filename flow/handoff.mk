@@ -4,7 +4,7 @@
 # the Liberty files are also committed in views/, and sign-off's rebuilt check holds the two equal.
 HANDOFF_DIR := build/handoff$(if $(filter base,$(VARIANT)),_base)
 # The release whose layouts the views come from, which each view's first line names.
-HANDOFF_RELEASE := $(if $(filter eco,$(VARIANT)),1.1 (the recovery ECO on the layouts of 1.0),1.0)
+HANDOFF_RELEASE := $(if $(filter eco,$(VARIANT)),1.1 (the recovery ECO on the layouts of the RTL of 86b96b7),1.0)
 TOP_VIEWS := build/upb_top/views_$(VARIANT)
 HANDOFF_LEF := $(HANDOFF_DIR)/upb_top.lef
 HANDOFF_LIBS := $(HANDOFF_DIR)/upb_top_slow.lib $(HANDOFF_DIR)/upb_top_fast.lib
