@@ -25,7 +25,7 @@ test: function unit-tests schedule-check reset-check layouts flow-check early fl
 layouts: upb_tile-final upb_tile-views upb_top-final
 
 # Own checks of the routed layouts that VARIANT names.
-layout-checks: scan-check target-check bumps-check equiv flat-timing routed-timing
+layout-checks: scan-check target-check bumps-check equiv flat-timing routed-timing cut-check
 
 # FUNCTION
 # The die_area_um2 goal is measured by the placement check on the routed layout. The ECO's RTL and
@@ -47,7 +47,7 @@ function-eco: eco-layouts
 # must match this run's reports and views.
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := reset-check flow-check early flow-slack overflow-check scan-check target-check bumps-check \
-	equiv flat-timing routed-timing
+	equiv flat-timing routed-timing cut-check
 
 signoff: layouts eco-layouts
 	$(SIGNOFF) run signoff/upb_tile_eco.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/upb_tile-eco
@@ -70,6 +70,7 @@ unit-tests:
 	python3 tests/band_capacity/run_band_capacity.py
 	python3 tests/flow_slack/run_flow_slack.py
 	python3 tests/routed_timing/run_routed_timing.py
+	python3 tests/tile_cuts/run_tile_cuts.py
 	python3 tests/eco/run_eco_scripts.py
 	$(ROUTE_OVERFLOW_TEST)
 	scripts/run_unit.sh lsu upb_lsu_tb tests/lsu/files.f "upb_lsu_tb: PASS" "+seed=1" "+seed=2" "+seed=3"
@@ -168,6 +169,16 @@ routed-timing: $(upb_tile_FINAL)/6_final.odb $(upb_top_FINAL)/6_final.odb $(FINA
 	  $(ROUTED_NAME_upb_tile):$(ROUTED_DIR)/upb_tile $(ROUTED_NAME_upb_top):$(ROUTED_DIR)/upb_top
 
 .PHONY: routed-timing
+
+# CUT SPACING AT THE TILES' PINS
+# The tile's abstract has no cuts, so the top's V5 cuts on tile pins are held to the deck's
+# spacing from the tile's own cuts here, over the whole die.
+cut-check: $(upb_top_FINAL)/6_final.def $(upb_tile_FINAL)/6_final.def scripts/tile_cuts.py scripts/pending_gate.py
+	python3 scripts/pending_gate.py signoff/pending flow_$(ROUTED_NAME_upb_top)_tile_cut_spacing -- \
+	  python3 scripts/tile_cuts.py --level $(ROUTED_NAME_upb_top) --top-def $(upb_top_FINAL)/6_final.def \
+	  --tile-def $(upb_tile_FINAL)/6_final.def
+
+.PHONY: cut-check
 
 # HOLD BUFFERS BY CLASS
 # Each hold buffer of a stage of the top, by the class of its worst hold path, in each mode and

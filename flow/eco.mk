@@ -247,13 +247,37 @@ $(upb_top_ECO_HOLDS_ODB) $(upb_top_ECO_HOLDS_SPEF) $(upb_top_ECO_REMOVED) &: $(u
 
 upb_tile_ECO_SWAP_FROM = $(upb_tile_RESULTS)/6_final.odb
 upb_tile_ECO_SWAP_SPEF = $(call base_parasitics,upb_tile)/SS.spef $(upb_tile_RESULTS)/6_final.spef
+# CUT SPACING AT THE TILES' PINS
+# The router of the top sees no cut inside a tile, and twice put a V5 cut on a tile pin 32 nm from
+# the tile's own cut under it, where the deck asks for 33 (V5.S.1-2-3). The scan places the tile's
+# cuts in every tile, the nets that break the spacing are routed again around them, and the scan
+# must then find none. The swaps come after, so that they time the nets as they end.
+upb_top_ECO_CUTS_ODB := $(call eco_results,upb_top)/6_0_cuts.odb
+upb_top_ECO_CUTS_SPEF := $(call eco_results,upb_top)/6_0_cuts.spef
+ECO_TILE_CUTS = python3 scripts/tile_cuts.py --tile-def $(upb_tile_ECO_RESULTS)/6_final.def
+
+$(upb_top_ECO_CUTS_ODB) $(upb_top_ECO_CUTS_SPEF) &: $(upb_top_ECO_HOLDS_ODB) $(call eco_results,upb_tile)/6_final.def \
+		scripts/tile_cuts.py flow/scripts/eco_cut_spacing.tcl flow/scripts/layer_rc.tcl $(ECO_SCRIPTS)
+	$(ECO_TILE_CUTS) --top-def $(upb_top_ECO_RESULTS)/6_0_holds.def \
+	  --nets $(upb_top_ECO_REPORTS)/cut_nets.txt --keepouts $(upb_top_ECO_REPORTS)/cut_keepouts.txt; \
+	  test $$? -le 1
+	ECO_ODB=$(upb_top_ECO_HOLDS_ODB) ECO_CUT_NETS=$(upb_top_ECO_REPORTS)/cut_nets.txt \
+	  ECO_CUT_KEEPOUTS=$(upb_top_ECO_REPORTS)/cut_keepouts.txt ECO_MACRO_LIBS='$(upb_top_ECO_MACRO_LIBS_slow)' \
+	  ECO_GRT_TCL='$(upb_top_ECO_GRT_TCL)' ECO_REPORTS=$(upb_top_ECO_REPORTS) ECO_OUT_ODB=$(upb_top_ECO_CUTS_ODB) \
+	  ECO_DEF_OUT=$(upb_top_ECO_RESULTS)/6_0_cuts.def ECO_SPEF_OUT=$(upb_top_ECO_CUTS_SPEF) \
+	  ECO_EXTRACT_TCL=flow/scripts/layer_rc.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(call pnr_script,flow/scripts/eco_cut_spacing.tcl) > $(upb_top_ECO_LOGS)/6_0_cuts.log 2>&1 \
+	  || { tail -20 $(upb_top_ECO_LOGS)/6_0_cuts.log; exit 1; }
+	grep -h '^ECO cuts' $(upb_top_ECO_LOGS)/6_0_cuts.log
+	$(ECO_TILE_CUTS) --top-def $(upb_top_ECO_RESULTS)/6_0_cuts.def || { rm -f $(upb_top_ECO_CUTS_ODB); exit 1; }
+
 # Sign-off's parasitics of the routed removals, for the top's swaps.
 upb_top_HOLDS_SIGNOFF_SPEF := $(ECO_WORK)/upb_top/holds_signoff/parasitics/SS.spef
-$(upb_top_HOLDS_SIGNOFF_SPEF): $(upb_top_ECO_HOLDS_ODB)
-	$(SIGNOFF) run signoff/upb_top_eco.toml -D layout=6_0_holds --only parasitics --out $(ECO_WORK)/upb_top/holds_signoff
+$(upb_top_HOLDS_SIGNOFF_SPEF): $(upb_top_ECO_CUTS_ODB)
+	$(SIGNOFF) run signoff/upb_top_eco.toml -D layout=6_0_cuts --only parasitics --out $(ECO_WORK)/upb_top/holds_signoff
 
-upb_top_ECO_SWAP_FROM = $(upb_top_ECO_HOLDS_ODB)
-upb_top_ECO_SWAP_SPEF = $(upb_top_ECO_HOLDS_SPEF) $(upb_top_HOLDS_SIGNOFF_SPEF)
+upb_top_ECO_SWAP_FROM = $(upb_top_ECO_CUTS_ODB)
+upb_top_ECO_SWAP_SPEF = $(upb_top_ECO_CUTS_SPEF) $(upb_top_HOLDS_SIGNOFF_SPEF)
 
 # Flat timing after the swaps: the swapped tile in the top of 1.0, and the swapped top around the
 # ECO tile. The swaps move no wire, so the parasitics are those of the layout they start from.
@@ -265,7 +289,7 @@ upb_tile_SWAP_FLAT_BLOCK_SPEF = $(upb_tile_RESULTS)/6_final.spef
 upb_tile_SWAP_FLAT_INPUTS = $(upb_top_RESULTS)/6_final.v $(upb_top_RESULTS)/6_final.spef $(upb_tile_RESULTS)/6_final.spef
 upb_top_SWAP_FLAT_SCOPE := top
 upb_top_SWAP_FLAT_NETLIST = $(upb_top_ECO_RESULTS)/6_0_swap.v
-upb_top_SWAP_FLAT_SPEF = $(upb_top_ECO_HOLDS_SPEF)
+upb_top_SWAP_FLAT_SPEF = $(upb_top_ECO_CUTS_SPEF)
 upb_top_SWAP_FLAT_BLOCK_NETLIST = $(upb_tile_ECO_RESULTS)/6_final.v
 upb_top_SWAP_FLAT_BLOCK_SPEF = $(upb_tile_ECO_RESULTS)/6_final.spef
 upb_top_SWAP_FLAT_INPUTS = $(upb_tile_ECO_RESULTS)/6_final.v $(upb_tile_ECO_RESULTS)/6_final.spef
