@@ -9,14 +9,15 @@ own logic and 14 SRAM macros, and it carries its own supply grid up to M9. What 
 ports and registers is specified in the interface note (Burzil-UPB interface), and the structure
 in the plan (Burzil-UPB plan).
 
-These notes are for release 1.1. Every figure here comes from its layouts, eco_5: the recovery
-ECO on the layouts of release 1.0 (top_route_33 on tile_route_6), which keeps the function, the
-outline, the pins and the clock tree and takes back leakage and hold buffers (runs/eco_1.rst).
-Both ECO levels passed the whole sign-off (SIGNOFF PASS, upb_tile-eco and upb_top-eco) in the
-working tree of commit d5292f9; the release run from a clean clone is still to come. The
-hand-off views in views/ are 1.1's, and each names its release in its first line. Release
-1.0's views, signed off in the release run of 8103d83 (runs/release_3.rst), are rebuilt by
-``make handoff`` at that commit. The tables
+These notes are for release 1.1, whose release run from a clean clone is still to come. Every
+figure here comes from its layouts, eco_6: the recovery ECO on the layouts that the flow of
+release 1.0 makes from the RTL of commit 86b96b7 (top_route_36 on tile_route_6), which keeps the
+function, the outline, the pins and the clock tree and takes back leakage and hold buffers
+(runs/eco_1.rst, runs/top_route_36.rst). Both ECO levels passed the whole sign-off (SIGNOFF
+PASS, upb_tile-eco and upb_top-eco) on the layouts of commit 4c3f5c9. The hand-off views in
+views/ are 1.1's, and each names its release in its first line. Release 1.0's views, signed off
+in the release run of 8103d83 (runs/release_3.rst), are rebuilt by ``make handoff`` at that
+commit. The tables
 between the FIGURES markers are written by ``make integration-doc`` from the hand-off files, the
 sign-off reports and the flat timing logs, and ``make signoff`` ends by checking that they match
 its run. The rest of the text gives rules that do not follow the layout.
@@ -62,15 +63,15 @@ Signal pins stand on the die edge, at least two tracks apart, on M3 to M6.
      - pin size, x by y (um)
    * - west
      - M4
-     - 180
+     - 184
      - nd_*, nd_rel_*, pt_*
-     - y = 96.300 to 187.500
+     - y = 93.804 to 206.604
      - 0.084 x 0.024
    * - west
      - M6
-     - 104
+     - 100
      - nd_*, nd_rel_*, pt_*
-     - y = 94.992 to 187.408
+     - y = 88.208 to 206.608
      - 0.069 x 0.032
    * - east
      - M4
@@ -104,9 +105,13 @@ gives the real shapes of M1 to M7, and over the rest of the die it blocks those 
 except in the keep-out. Metal that touches a pin on the pin's layer is given as part of the pin,
 since a router takes an obstruction there for another net. The chip must reach each pin from
 outside the die on the pin's own layer. M8 and M9 carry only the block's supply straps, given as
-the pins VDD and VSS. The abstract has no cut shapes. ``make abstract-route`` places the
-abstract in a test die, wires every signal pin out to the die's edge and routes it, and fails
-on any violation. On eco_5 all 536 nets routed with none, as on top_route_33.
+the pins VDD and VSS. The abstract has no cut shapes, so the chip's router cannot see the
+block's own vias under its pins: a via that the chip puts on a pin must keep the deck's cut
+spacing from them, which the chip's own drc must check with the block's GDS in place. The block
+met this inside itself, where the top's router put two V5 cuts on tile pins 32 nm from the
+tile's cuts (runs/top_route_36.rst). ``make abstract-route`` places the abstract in a test die,
+wires every signal pin out to the die's edge and routes it, and fails on any violation. On
+eco_6 all 536 nets routed with none.
 
 Note that the M9 straps reach 9 nm beyond the north and south edges, as the grid was drawn, and
 the abstract gives them so.
@@ -250,17 +255,17 @@ It leaves out glitch power, since the activity comes from a simulation without c
    * - part
      - power (mW)
    * - whole block
-     - 215.3
+     - 214.8
    * - top, sequential
      - 21.1
    * - top, combinational
-     - 4.3
+     - 4.4
    * - top, clock tree
-     - 11.0
+     - 10.6
    * - macros: 12 tiles and 14 SRAMs
-     - 178.9
+     - 178.8
    * - one tile, from its own workload
-     - 6.808
+     - 6.807
    * - leakage of the top
      - 1.84
 
@@ -273,7 +278,42 @@ The block has two clock inputs, both on the south edge. core_clk runs at 851 ps.
 core_clk divided by two in the chip's clock unit, and its rising edge must fall on a rising
 edge of core_clk. The block times every path between the two clocks as synchronous, from one
 ideal source at the two ports, so any skew that the chip leaves between the two ports comes
-off those paths' slack. In shift mode both clocks run at 5 ns and in phase.
+off those paths' slack. The Liberty views do not carry these paths, so the chip's timing cannot
+see them. The table gives their worst slack in the signed-off layout, timed on sign-off's
+parasitics of each corner, and the skew that the block takes each way. A cfg_clk edge that
+arrives late at its port costs the setup of the paths into core_clk registers and the hold of
+the paths into cfg_clk registers, and an early one the other two. The chip must keep the two
+ports within the smaller figure of each column. In shift mode both clocks run at 5 ns and in
+phase.
+
+.. BEGIN FIGURES skew
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cfg to core setup (ps)
+     - cfg to core hold (ps)
+     - core to cfg setup (ps)
+     - core to cfg hold (ps)
+     - cfg_clk late by at most (ps)
+     - cfg_clk early by at most (ps)
+   * - SS
+     - +240.5
+     - +80.2
+     - +278.2
+     - +41.5
+     - 41.5
+     - 80.2
+   * - FF
+     - +555.5
+     - +5.0
+     - +606.1
+     - +30.8
+     - 30.8
+     - 5.0
+
+.. END FIGURES skew
 
 The block's trees start at its clock ports. The insertion delay below is the mean clock arrival
 at the registers, and the port skew the largest distance of a port register from that mean.
@@ -294,15 +334,15 @@ the registers of both levels see the clock together.
      - FF port skew (ps)
    * - upb_top
      - core_clk
-     - 496.1
-     - 7.9
-     - 307.6
-     - 9.5
+     - 488.0
+     - 3.0
+     - 307.9
+     - 5.1
    * - upb_top
      - cfg_clk
-     - 508.4
-     - 0.6
-     - 299.2
+     - 505.5
+     - 0.7
+     - 291.4
      - 1.2
    * - upb_tile
      - core_clk
@@ -511,14 +551,14 @@ these by the spread of the port registers around the mean.
      - sign-off hold (ps)
    * - SS
      - +5.0
-     - +26.8
+     - +28.4
      - +5.0
-     - +26.5
+     - +27.3
    * - FF
-     - +146.9
-     - +5.0
-     - +157.8
-     - +2.2
+     - +177.3
+     - +5.6
+     - +200.0
+     - +4.4
 
 .. END FIGURES package
 
@@ -547,376 +587,376 @@ the table gives the one that binds in flat timing.
      - FF flat - view
    * - nd_tvalid
      - setup
-     - -229.6
-     - -231.5
-     - -1.9
-     - -176.5
-     - -177.7
-     - -1.2
+     - -201.1
+     - -202.5
+     - -1.3
+     - -163.2
+     - -164.2
+     - -1.0
    * - nd_tvalid
      - hold
-     - 339.3
-     - 341.0
-     - +1.7
-     - 245.3
-     - 246.7
-     - +1.4
-   * - nd_tdata[0]
-     - setup
-     - -210.8
-     - -212.2
-     - -1.4
-     - -174.7
-     - -175.7
-     - -1.0
-   * - nd_tdata[0]
-     - hold
-     - 327.2
-     - 328.5
-     - +1.3
-     - 241.5
-     - 242.6
-     - +1.1
-   * - nd_tdata[127]
-     - setup
-     - -216.0
-     - -216.6
-     - -0.6
-     - -175.2
-     - -176.2
-     - -1.1
-   * - nd_tdata[127]
-     - hold
-     - 327.0
-     - 328.2
-     - +1.2
-     - 242.1
-     - 243.3
-     - +1.1
-   * - nd_tuser[8]
-     - setup
-     - -204.3
-     - -205.0
-     - -0.7
-     - -171.2
-     - -172.2
-     - -1.0
-   * - nd_tuser[8]
-     - hold
-     - 320.3
-     - 321.6
-     - +1.3
-     - 238.1
-     - 239.3
-     - +1.2
-   * - nd_credit
-     - clock to output, late
-     - 666.1
-     - 700.0
-     - +33.9
-     - 387.9
-     - 407.8
-     - +20.0
-   * - nd_credit
-     - clock to output, early
-     - 639.1
-     - 608.3
-     - -30.8
-     - 374.6
-     - 357.1
-     - -17.5
-   * - nd_rel_valid
-     - clock to output, late
-     - 760.6
-     - 798.9
-     - +38.2
-     - 433.8
-     - 456.1
-     - +22.3
-   * - nd_rel_valid
-     - clock to output, early
-     - 719.2
-     - 684.6
-     - -34.6
-     - 417.2
-     - 397.6
-     - -19.6
-   * - nd_rel_slot[8]
-     - clock to output, late
-     - 669.9
-     - 704.0
-     - +34.1
-     - 393.9
-     - 414.4
-     - +20.5
-   * - nd_rel_slot[8]
-     - clock to output, early
-     - 636.1
-     - 605.4
-     - -30.7
-     - 378.6
-     - 361.2
-     - -17.4
-   * - pt_tvalid
-     - setup
-     - -219.8
-     - -221.9
-     - -2.1
-     - -174.0
-     - -175.2
-     - -1.2
-   * - pt_tvalid
-     - hold
-     - 330.0
-     - 331.6
-     - +1.6
-     - 242.3
-     - 243.8
-     - +1.5
-   * - pt_tdata[127]
-     - setup
-     - -221.1
-     - -222.6
-     - -1.5
-     - -175.4
-     - -176.5
-     - -1.1
-   * - pt_tdata[127]
-     - hold
-     - 336.0
-     - 337.3
-     - +1.3
-     - 241.4
-     - 242.5
-     - +1.1
-   * - pt_tlast
-     - setup
-     - -201.4
-     - -202.8
-     - -1.5
-     - -165.0
-     - -166.0
-     - -1.0
-   * - pt_tlast
-     - hold
-     - 316.2
-     - 317.5
+     - 313.4
+     - 314.7
      - +1.3
      - 233.7
      - 234.9
      - +1.2
+   * - nd_tdata[0]
+     - setup
+     - -206.8
+     - -208.0
+     - -1.2
+     - -170.4
+     - -171.3
+     - -0.9
+   * - nd_tdata[0]
+     - hold
+     - 318.6
+     - 319.7
+     - +1.1
+     - 238.7
+     - 239.7
+     - +1.0
+   * - nd_tdata[127]
+     - setup
+     - -210.6
+     - -211.2
+     - -0.6
+     - -172.5
+     - -173.3
+     - -0.8
+   * - nd_tdata[127]
+     - hold
+     - 322.9
+     - 324.0
+     - +1.1
+     - 240.4
+     - 241.5
+     - +1.0
+   * - nd_tuser[8]
+     - setup
+     - -214.2
+     - -215.3
+     - -1.1
+     - -173.0
+     - -173.9
+     - -0.9
+   * - nd_tuser[8]
+     - hold
+     - 322.4
+     - 323.6
+     - +1.2
+     - 240.1
+     - 241.1
+     - +1.0
+   * - nd_credit
+     - clock to output, late
+     - 632.6
+     - 664.5
+     - +31.9
+     - 372.1
+     - 391.5
+     - +19.4
+   * - nd_credit
+     - clock to output, early
+     - 602.9
+     - 573.9
+     - -29.0
+     - 358.4
+     - 341.8
+     - -16.7
+   * - nd_rel_valid
+     - clock to output, late
+     - 747.7
+     - 785.2
+     - +37.5
+     - 437.6
+     - 460.0
+     - +22.4
+   * - nd_rel_valid
+     - clock to output, early
+     - 716.1
+     - 681.3
+     - -34.8
+     - 418.9
+     - 399.2
+     - -19.8
+   * - nd_rel_slot[8]
+     - clock to output, late
+     - 676.9
+     - 711.4
+     - +34.5
+     - 403.7
+     - 424.6
+     - +20.9
+   * - nd_rel_slot[8]
+     - clock to output, early
+     - 633.8
+     - 603.5
+     - -30.4
+     - 387.6
+     - 369.4
+     - -18.2
+   * - pt_tvalid
+     - setup
+     - -218.7
+     - -219.4
+     - -0.8
+     - -171.2
+     - -172.1
+     - -0.9
+   * - pt_tvalid
+     - hold
+     - 331.4
+     - 332.6
+     - +1.2
+     - 241.8
+     - 242.9
+     - +1.1
+   * - pt_tdata[127]
+     - setup
+     - -207.7
+     - -209.0
+     - -1.3
+     - -170.5
+     - -171.4
+     - -0.8
+   * - pt_tdata[127]
+     - hold
+     - 321.7
+     - 322.8
+     - +1.1
+     - 237.1
+     - 238.1
+     - +0.9
+   * - pt_tlast
+     - setup
+     - -218.9
+     - -220.2
+     - -1.3
+     - -174.6
+     - -175.7
+     - -1.1
+   * - pt_tlast
+     - hold
+     - 327.7
+     - 329.0
+     - +1.2
+     - 241.3
+     - 242.6
+     - +1.2
    * - pt_credit
      - clock to output, late
-     - 655.4
-     - 688.4
-     - +33.0
-     - 382.7
-     - 402.4
-     - +19.7
+     - 651.8
+     - 684.9
+     - +33.1
+     - 382.1
+     - 402.1
+     - +20.0
    * - pt_credit
      - clock to output, early
-     - 620.1
-     - 590.2
-     - -29.9
-     - 369.2
-     - 352.0
-     - -17.2
+     - 622.3
+     - 592.7
+     - -29.6
+     - 367.4
+     - 350.5
+     - -17.0
    * - rs_tready
      - setup
-     - -115.2
-     - -115.9
-     - -0.7
-     - -104.1
-     - -105.0
+     - -126.2
+     - -126.7
+     - -0.5
+     - -121.8
+     - -122.8
      - -1.0
    * - rs_tready
      - hold
-     - 339.2
-     - 340.4
-     - +1.3
-     - 226.1
-     - 227.2
+     - 336.6
+     - 337.7
+     - +1.1
+     - 236.3
+     - 237.4
      - +1.1
    * - rs_tvalid
      - clock to output, late
-     - 665.9
-     - 699.7
-     - +33.8
-     - 393.0
-     - 413.3
-     - +20.3
+     - 679.4
+     - 713.6
+     - +34.2
+     - 400.5
+     - 421.3
+     - +20.8
    * - rs_tvalid
      - clock to output, early
-     - 627.8
-     - 597.7
-     - -30.1
-     - 377.7
-     - 360.1
-     - -17.6
+     - 634.9
+     - 604.5
+     - -30.4
+     - 383.6
+     - 365.7
+     - -17.9
    * - rs_tdata[0]
      - clock to output, late
-     - 650.3
-     - 683.7
-     - +33.4
-     - 394.0
-     - 414.6
-     - +20.6
+     - 662.6
+     - 696.6
+     - +34.0
+     - 410.5
+     - 431.9
+     - +21.4
    * - rs_tdata[0]
      - clock to output, early
-     - 612.0
-     - 583.0
-     - -29.0
-     - 379.7
-     - 362.1
-     - -17.7
+     - 623.7
+     - 593.9
+     - -29.8
+     - 395.5
+     - 377.0
+     - -18.5
    * - rs_tdata[127]
      - clock to output, late
-     - 642.3
-     - 675.4
-     - +33.1
-     - 382.2
-     - 402.4
+     - 635.9
+     - 668.6
+     - +32.7
+     - 383.9
+     - 404.0
      - +20.2
    * - rs_tdata[127]
      - clock to output, early
-     - 605.5
-     - 576.4
-     - -29.1
-     - 368.5
-     - 351.6
-     - -16.9
+     - 597.8
+     - 569.2
+     - -28.6
+     - 368.9
+     - 351.8
+     - -17.1
    * - rs_tlast
      - clock to output, late
-     - 652.0
-     - 684.9
-     - +32.9
-     - 380.2
-     - 400.0
-     - +19.8
+     - 658.0
+     - 691.2
+     - +33.2
+     - 392.4
+     - 412.9
+     - +20.5
    * - rs_tlast
      - clock to output, early
-     - 614.0
-     - 584.7
-     - -29.3
-     - 366.6
-     - 349.7
-     - -16.9
+     - 620.7
+     - 591.0
+     - -29.7
+     - 377.5
+     - 360.0
+     - -17.6
    * - axil_awvalid
      - setup
-     - -224.9
-     - -227.4
-     - -2.4
-     - -161.6
-     - -163.6
-     - -2.0
+     - -231.5
+     - -234.2
+     - -2.6
+     - -158.0
+     - -159.0
+     - -1.0
    * - axil_awvalid
      - hold
-     - 365.6
-     - 368.8
-     - +3.2
-     - 234.7
-     - 237.0
+     - 371.6
+     - 374.6
+     - +3.0
+     - 229.8
+     - 232.0
      - +2.2
    * - axil_wdata[31]
      - setup
-     - -225.9
-     - -227.4
-     - -1.5
-     - -157.6
-     - -157.6
-     - -0.1
+     - -250.4
+     - -250.4
+     - +0.1
+     - -164.1
+     - -163.3
+     - +0.8
    * - axil_wdata[31]
      - hold
-     - 347.9
-     - 349.6
-     - +1.7
-     - 223.8
-     - 224.9
+     - 384.1
+     - 385.7
+     - +1.6
+     - 232.8
+     - 233.8
      - +1.0
    * - axil_araddr[0]
      - setup
-     - -272.7
-     - -272.8
-     - -0.1
-     - -180.5
-     - -180.2
-     - +0.2
+     - -239.1
+     - -241.5
+     - -2.5
+     - -160.3
+     - -161.7
+     - -1.4
    * - axil_araddr[0]
      - hold
-     - 387.5
-     - 388.1
-     - +0.6
-     - 239.3
-     - 239.3
-     - +0.0
+     - 362.3
+     - 364.4
+     - +2.2
+     - 225.7
+     - 227.2
+     - +1.5
    * - axil_arready
      - clock to output, late
-     - 779.5
-     - 819.7
-     - +40.3
-     - 434.5
-     - 457.2
-     - +22.7
+     - 697.9
+     - 733.5
+     - +35.6
+     - 387.3
+     - 407.6
+     - +20.3
    * - axil_arready
      - clock to output, early
-     - 722.9
-     - 688.9
-     - -34.0
-     - 412.9
-     - 393.4
-     - -19.4
+     - 646.4
+     - 615.6
+     - -30.9
+     - 368.8
+     - 351.4
+     - -17.3
    * - axil_rdata[31]
      - clock to output, late
-     - 675.4
+     - 675.5
      - 710.0
-     - +34.6
-     - 383.5
-     - 403.6
-     - +20.1
+     - +34.5
+     - 372.4
+     - 391.9
+     - +19.6
    * - axil_rdata[31]
      - clock to output, early
-     - 641.5
-     - 610.9
-     - -30.6
-     - 372.2
-     - 354.8
-     - -17.4
+     - 636.9
+     - 606.3
+     - -30.7
+     - 358.0
+     - 341.5
+     - -16.6
    * - axil_bvalid
      - clock to output, late
-     - 667.6
-     - 701.9
-     - +34.3
-     - 377.5
-     - 397.3
-     - +19.8
+     - 662.0
+     - 695.8
+     - +33.8
+     - 372.6
+     - 392.1
+     - +19.5
    * - axil_bvalid
      - clock to output, early
-     - 634.6
-     - 604.1
-     - -30.5
-     - 364.6
-     - 347.8
+     - 630.7
+     - 600.6
+     - -30.1
+     - 359.6
+     - 342.8
      - -16.8
    * - irq
      - clock to output, late
-     - 658.9
-     - 692.7
-     - +33.8
-     - 376.2
-     - 396.0
-     - +19.8
+     - 648.5
+     - 681.9
+     - +33.4
+     - 363.3
+     - 382.3
+     - +19.1
    * - irq
      - clock to output, early
-     - 629.4
-     - 599.4
-     - -30.0
-     - 365.5
-     - 348.4
-     - -17.1
+     - 617.3
+     - 587.9
+     - -29.4
+     - 350.9
+     - 334.7
+     - -16.3
 
-Figures in ps, from the layout of eco_5.
-Flat timing less the view is -2.4 to +3.2 ps on the inputs' arcs.
-With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is +0.2 to +2.2 ps on the outputs.
+Figures in ps, from the layout of eco_6.
+Flat timing less the view is -2.6 to +3.0 ps on the inputs' arcs.
+With the clock-to-output arcs derated by 1.05 (late) and 0.95 (early), it is +0.1 to +1.5 ps on the outputs.
 
 .. END FIGURES correlation
 
@@ -953,7 +993,9 @@ The open rows of the pending list (signoff/pending), none of which stopped the s
    * - row
      - figure and cause
    * - flow_upb_top_grt_overflow
-     - 2 tracks on 2 gcell edges after the last global route (top_route_33), on M2 at the mouth of the channel between tiles 2 and 3, at (219, 84.6) and (232, 91.5) um; every edge has free tracks and detailed routing ends with no violation; what limits it is M2 in the band's rows along the tiles' port edges, packed with crossbar cells and setup repair buffers, where the clock, reset and test nets rise from their pins at the channel's mouth, and the overflow moves between those rows and spreads from 2 to 8 tracks with small changes; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle, 4 in top_route_35 with the node store row off the band's middle (runs/top_route_27.rst)
+     - 5 tracks on 5 gcell edges after the last global route of the top laid out from the RTL of 86b96b7 (2 tracks on 2 edges in top_route_33 of release 1.0), one track each, at the mouth of the channel between tiles 2 and 3, between (178, 85) and (211, 93) um; every edge has free tracks and detailed routing ends with no violation; what limits it is M2 in the band's rows along the tiles' port edges, packed with crossbar cells and setup repair buffers, where the clock, reset and test nets rise from their pins at the channel's mouth, and the overflow moves between those rows and spreads from 2 to 8 tracks with small changes; 7 tracks in top_route_31 before global placement took the port edges' cut, 6 in top_route_32 with global routing's layer adjustments at placement too, 4 in top_route_34 with the clock, reset and test pins in the channel's middle, 4 in top_route_35 with the node store row off the band's middle (runs/top_route_27.rst)
+   * - flow_upb_top_tile_cut_spacing
+     - 2 V5 cuts of the top stand 32 nm from a tile's own V5 cut under the same pin, where the deck asks for 33 (V5.S.1-2-3), in the base layout of the top from the RTL of 86b96b7: (232.476, 84.752) um on tile 3's mem_rsp_data[37] and (213.948, 84.432) um on tile 2's dsp_node[62]; the tile's abstract carries no cut shapes, so the router of the top cannot see the tile's cuts; the recovery ECO routes the two nets again around the tiles' cuts (flow/eco.mk, cut spacing), and its layouts, which are the ones signed off, have none
 
 .. END FIGURES pending
 

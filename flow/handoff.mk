@@ -117,7 +117,7 @@ arc-cases:
 CORRELATION_PORTS := nd_tvalid nd_tdata[0] nd_tdata[127] nd_tuser[8] nd_credit nd_rel_valid nd_rel_slot[8] \
 	pt_tvalid pt_tdata[127] pt_tlast pt_credit rs_tready rs_tvalid rs_tdata[0] rs_tdata[127] rs_tlast \
 	axil_awvalid axil_wdata[31] axil_araddr[0] axil_arready axil_rdata[31] axil_bvalid irq
-LAYOUT_RUN ?= $(if $(filter eco,$(VARIANT)),eco_5,top_route_33)
+LAYOUT_RUN ?= $(if $(filter eco,$(VARIANT)),eco_6,top_route_36)
 
 correlation: flat-timing $(HANDOFF_LIBS) $(HANDOFF_DIR)/upb_top.func.sdc scripts/correlate_views.py scripts/liberty.py
 	python3 scripts/correlate_views.py --run $(LAYOUT_RUN) --sdc $(HANDOFF_DIR)/upb_top.func.sdc \
@@ -138,15 +138,37 @@ integration_figures = python3 scripts/integration_figures.py --doc doc/integrati
 	--shapes $(TOP_VIEWS)/upb_top.shapes --config $(RELEASE_CONFIG) --pending signoff/pending \
 	--top-report $(SIGNOFF_REPORTS)/upb_top$(RELEASE_SUFFIX) --tile-report $(SIGNOFF_REPORTS)/upb_tile$(RELEASE_SUFFIX) \
 	--netlist $(HANDOFF_DIR)/upb_top.v --netlist $(HANDOFF_DIR)/upb_tile.v --correlation $(HANDOFF_DIR)/correlation.rst \
-	--package-timing $(HANDOFF_DIR)/timing/upb_top_slow.log $(HANDOFF_DIR)/timing/upb_top_fast.log
+	--package-timing $(HANDOFF_DIR)/timing/upb_top_slow.log $(HANDOFF_DIR)/timing/upb_top_fast.log \
+	--crossing $(CROSSING_DIR)/slow.log $(CROSSING_DIR)/fast.log
 
-integration-doc: correlation handoff-timing $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+integration-doc: correlation handoff-timing crossing-slack $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
 	$(integration_figures)
 
-integration-doc-check: correlation handoff-timing $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
+integration-doc-check: correlation handoff-timing crossing-slack $(HANDOFF_LEF) $(HANDOFF_DIR)/upb_tile.v scripts/integration_figures.py
 	$(integration_figures) --check
 
 .PHONY: integration-doc integration-doc-check
+
+# SLACK BETWEEN THE CLOCKS
+# The routed top on sign-off's own parasitics, one corner a session, gives the skew between the
+# two clock ports that the block takes.
+CROSSING_DIR := $(HANDOFF_DIR)/crossing
+CROSSING_PARASITICS := $(SIGNOFF_REPORTS)/upb_top$(RELEASE_SUFFIX)/parasitics
+
+crossing-slack: $(upb_top_FINAL)/6_final.odb flow/scripts/crossing_slack.tcl $(ECO_SCRIPTS) $(SRAM_LIBS) \
+		$(FINAL_TILE_SLOW_LIB) $(FINAL_TILE_FAST_LIB)
+	mkdir -p $(CROSSING_DIR)
+	for corner in slow fast; do \
+	  CROSSING_CORNER=$$corner CROSSING_ODB=$(upb_top_FINAL)/6_final.odb \
+	    CROSSING_SPEF=$(CROSSING_PARASITICS)/$$(test $$corner = slow && echo SS || echo FF).spef \
+	    CROSSING_SDC=constraints/upb_top.func.sdc \
+	    CROSSING_MACRO_LIBS="$(SRAM_LIBS) $(FINAL_TILE_VIEWS)/upb_tile_$$corner.lib" \
+	    $(call pnr_script,flow/scripts/crossing_slack.tcl) > $(CROSSING_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(CROSSING_DIR)/$$corner.log; exit 1; }; \
+	  grep '^CROSSING' $(CROSSING_DIR)/$$corner.log; \
+	done
+
+.PHONY: crossing-slack
 
 # THE HAND-OFF TIMED FLAT
 # Both netlists with their SPEF under the written SDC, as integration would time the block.

@@ -204,6 +204,21 @@ def package_timing(logs, top):
                   'sign-off hold (ps)'], rows)
 
 
+def port_skew(logs):
+    rows = []
+    for corner, log in zip(('SS', 'FF'), logs):
+        found = re.findall(r'^CROSSING \S+ (cfg_clk|core_clk) (cfg_clk|core_clk) setup (-?[\d.]+) hold (-?[\d.]+)$',
+                           log.read_text(errors='replace'), re.M)
+        slack = {(launch, capture): (float(setup), float(hold)) for launch, capture, setup, hold in found}
+        if len(found) != 2 or set(slack) != {('cfg_clk', 'core_clk'), ('core_clk', 'cfg_clk')}:
+            fail(f'{log} does not give both directions between the clocks')
+        to_core, to_cfg = slack[('cfg_clk', 'core_clk')], slack[('core_clk', 'cfg_clk')]
+        rows.append([corner, f'{to_core[0]:+.1f}', f'{to_core[1]:+.1f}', f'{to_cfg[0]:+.1f}', f'{to_cfg[1]:+.1f}',
+                     f'{min(to_core[0], to_cfg[1]):.1f}', f'{min(to_core[1], to_cfg[0]):.1f}'])
+    return table(['corner', 'cfg to core setup (ps)', 'cfg to core hold (ps)', 'core to cfg setup (ps)',
+                  'core to cfg hold (ps)', 'cfg_clk late by at most (ps)', 'cfg_clk early by at most (ps)'], rows)
+
+
 def pending(path):
     rows = []
     for line in path.read_text().splitlines():
@@ -225,11 +240,12 @@ def main():
     parser.add_argument('--netlist', type=Path, action='append', required=True)
     parser.add_argument('--correlation', type=Path, required=True)
     parser.add_argument('--package-timing', type=Path, nargs=2, required=True, metavar=('SS_LOG', 'FF_LOG'))
+    parser.add_argument('--crossing', type=Path, nargs=2, required=True, metavar=('SS_LOG', 'FF_LOG'))
     parser.add_argument('--check', action='store_true')
     arguments = parser.parse_args()
 
     for path in [arguments.lef, arguments.shapes, arguments.config, arguments.pending, arguments.correlation,
-                 *arguments.netlist, *arguments.package_timing]:
+                 *arguments.netlist, *arguments.package_timing, *arguments.crossing]:
         if not path.is_file():
             fail(f'no file at {path}')
     top, tile = report(arguments.top_report), report(arguments.tile_report)
@@ -246,6 +262,7 @@ def main():
         'chains': scan_chains(arguments.netlist),
         'correlation': arguments.correlation.read_text().rstrip('\n').split('\n'),
         'package': package_timing(arguments.package_timing, top),
+        'skew': port_skew(arguments.crossing),
         'pending': pending(arguments.pending),
     }
 
