@@ -519,10 +519,11 @@ again from the new netlist by the same flow.
 Recovery ECO
 ------------
 
-Release 1.1 is an ECO on the routed databases of release 1.0 (tile_route_6 and top_route_33),
-which the flow still builds exactly. It keeps the RTL, the constraints, the outline, the pins
-and the clock tree, and takes back leakage and hold-buffer area that closure left behind
-(``flow/eco.mk``, variant ``eco``). Its steps are:
+Release 1.1 is an ECO on the routed databases that the flow of release 1.0 builds: tile_route_6,
+and for the top top_route_36, laid out from the RTL with the configuration copy's mend (RTL
+freeze above). Its margins below were derived on 1.0's top_route_33. It keeps the RTL, the
+constraints, the outline, the pins and the clock tree, and takes back leakage and hold-buffer
+area that closure left behind (``flow/eco.mk``, variant ``eco``). Its steps are:
 
 * The tile raises thresholds one step at a time (SLVT to LVT, LVT to RVT) on its
   combinational cells and port buffers where setup at SS allows. Cells go in batches from
@@ -565,6 +566,11 @@ and the clock tree, and takes back leakage and hold-buffer area that closure lef
   BUFx4), so the round judges it on hold; setup is judged where the swaps start, which stop
   if it is under the margin. A first trial that resized in the swap stage, by setup slack
   alone, lowered flat hold at FF on the particle inputs.
+* The tile's abstract has no cut shapes, so the router of the top can put a V5 cut on a tile
+  pin closer to the tile's own cut under it than the deck's 33 nm. On the routed removals the
+  tile's cuts within 1 um of its edge become V5 obstructions grown by that spacing, the top's
+  nets that break it are routed again, the obstructions are removed, and a scan of every tile's
+  cuts against the top's must then find none. top_route_36 had two such cuts.
 * The top then raises thresholds as the tile did, on the rerouted layout, with sign-off's
   extraction of it (``signoff run --only parasitics`` on the routed removals) and the flow's
   own, and with flat timing of 1.0 giving the slack of the top's own endpoints. The detailed

@@ -84,3 +84,6 @@ eco_4,5a2ffe8,upb_tile,sign-off,6.5,0.0,7.3,,0,2517.9,17197
 eco_4,5a2ffe8,upb_top,flat timing,-3.6,-7.3,5.0,,,,
 eco_5,d5292f9,upb_tile,sign-off,6.5,0.0,7.3,,0,2517.9,17197
 eco_5,d5292f9,upb_top,sign-off,5.0,0.0,2.2,,0,12034.3,79205
+top_route_36,4c3f5c9,upb_top,flat timing,15.6,0.0,10.5,5 tracks,0,12298.7,
+eco_6,4c3f5c9,upb_tile,sign-off,6.5,0.0,7.3,,0,2517.9,17197
+eco_6,4c3f5c9,upb_top,sign-off,5.0,0.0,4.4,,0,11954.7,78101
