@@ -186,8 +186,8 @@ netlists, flat timing, routed setup and hold of each level in both modes at SS a
 V5 cut spacing at the tiles' pins) on the base and the ECO layouts (`VARIANT=base` and
 `VARIANT=eco`). A
 miss passes only where `signoff/pending` lists it with its figure. It passed on a clean clone of
-250056f in 59 minutes on this machine (`.ci/run` with an empty HOME), and rebuilt the ECO layouts
-identical to eco_5's (the top's routed DEF, both routed netlists and the removal list).
+7c6974b in 77 minutes on this machine (`.ci/run` with an empty HOME), and rebuilt the ECO top's
+routed DEF and removal list identical to eco_6's.
 
 `make signoff` runs release 1.1's sign-off: it rebuilds 1.0's layouts, the ECO layouts and
 the hand-off, runs the whole sign-off of signoff/upb_tile_eco.toml and then of
